@@ -1,0 +1,25 @@
+// Two-port register file, 32 words of 46 bits
+module hau_sram_32x46 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [4:0]  write_address,
+  input  logic [45:0] write_data,
+  input  logic [45:0] write_mask,
+  input  logic        read_enable,
+  input  logic [4:0]  read_address,
+  output logic [45:0] read_data
+);
+
+  fakeregfile_32x46 u_macro (
+    .wclk(clk),
+    .rclk(clk),
+    .wen_in(write_enable),
+    .ren_in(read_enable),
+    .waddr_in(write_address),
+    .raddr_in(read_address),
+    .wdata_in(write_data),
+    .wmask_in(write_mask),
+    .rdata_out(read_data)
+  );
+
+endmodule
