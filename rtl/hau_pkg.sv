@@ -1,8 +1,9 @@
 // Sizes, field positions and encodings shared by the top and the slices
 package hau_pkg;
 
-  // Rays per slice, 24 to 32; set from the first synthesis
-  localparam int RAYS_PER_SLICE = 32;
+  // Rays per slice, 24 to 32. The first synthesis gave 34,400 cells a slice at 32 rays and
+  // 29,800 at 24, with 29,400 in the top, so 24 comes nearest the unit's 115,000 cells.
+  localparam int RAYS_PER_SLICE = 24;
 
   localparam int SLICES = 4;
   localparam int SLOTS_PER_RAY = 8;
@@ -10,6 +11,7 @@ package hau_pkg;
   localparam int TAG_BITS = 5;
   localparam int BINS = 8;
   localparam int BIN_ENTRIES = 32;
+  localparam int BODY_QUEUE_DEPTH = 16;
 
   // Candidate beat
   localparam int CANDIDATE_BITS = 96;
