@@ -1,0 +1,33 @@
+# hau_top, scan shift mode
+
+# Clocks
+create_clock -name clk_scan -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable is held high because this mode only shifts the chains. The divider's clock gate
+# then passes every edge of clk to the AXI registers.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register file macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival clk_scan]
+
+# Every port
+set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$scan -max 4000 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]
