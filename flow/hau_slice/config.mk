@@ -1,0 +1,59 @@
+# Layout settings of the ray slice
+
+export PLATFORM = asap7
+export DESIGN_NAME = hau_slice
+export DESIGN_NICKNAME = hau_slice
+export FLOW_SCRIPTS = $(abspath $(dir $(DESIGN_CONFIG))..)
+
+# Netlist and constraints
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(SYNTH_DIR)/synth.sdc
+
+# Libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+REGFILES = fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(REGFILES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(REGFILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# DFFHQx4 has no scan twin, and repair must not add SLVT cells to the share that synthesis set.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL
+
+# Floorplan
+export TARGET_UTILIZATION = 52
+export TARGET_ASPECT = 1.5
+export UTILIZATION_TOLERANCE = 3
+export PLACEMENT_GROWTH = 1.06
+export CORE_MARGIN_UM = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/hau_slice/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/hau_slice/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/hau_slice/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PIN_HALO_UM = 3.24
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/hau_slice/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export PIN_LAYER = M5
+export PIN_LAYERS = M4 M5
+export PIN_EDGES = * north
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 6
+export TNS_END_PERCENT = 100
