@@ -1,0 +1,144 @@
+===============
+Design review
+===============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it and recomputing its budgets. Findings R1 to R9 come from that review, and C1 to C5 from a
+second review of the settled interface. The fixes are in the plan and the interface document. Tests
+are named as the testbench names its runs (``+test=NAME``) and its directed cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Tag 0 is pending for key K1 when the core reset comes, and the memory side holds its return.
+       After the reset tag 0 is allocated for K2, the held return arrives, and K2's candidates
+       retire against K1's block. A duplicate return after a free and reuse does the same.
+     - high
+     - Returns echo the key. A return is accepted only when its tag is pending and its key matches,
+       otherwise it is dropped and counted as stray.
+     - ``+test=directed``: ``r1_stale_return``, ``r1_duplicate_return``
+     - run pending
+   * - R2
+     - ``clk_axi`` had no phase reference, so a master on the other phase loses half an AXI cycle
+       while static timing passes. Resetting the divider stops or shifts ``clk_axi`` in mid-traffic,
+       and an unreset divider is unknown in four-state simulation.
+     - high
+     - ``axi_phase``, registered at its pin, drives the divider's gate. The divider has no reset and
+       the constraints state the phase.
+     - ``+test=resets``, ``+test=axi``, ``r2_axi_resets``, the four-state reset simulation, AXI
+       port budgets in sign-off timing
+     - run pending
+   * - R3
+     - Bins holding 4 and 6 entries both write their next entry to pair 0, which has one write port,
+       and one entry is lost. Two writers into a bin holding 31 entries take positions 31 and 32,
+       and 32 overwrites another bin.
+     - high
+     - The second any-hit of a cycle is taken only when it writes the other pair and stays inside
+       its bin, otherwise it waits a cycle. An assertion in the coalescer checks both.
+     - ``r3_pair_collision``, ``r3_bin_end``
+     - run pending
+   * - R4
+     - Two rays with equal ray[6:0] share one context, and the end of one orphans the other's slot,
+       whose tag never frees. After 32 such leaks the merger has no tag left. With
+       ``RAYS_PER_SLICE`` of 28, ray 0x7C has no context at all.
+     - high
+     - A context is owned by one ray tag until its result leaves. Beats of another tag are dropped,
+       counted and reported as retired. Out-of-range contexts are dropped at intake before any
+       lookup.
+     - ``r4_second_ray``, ``r4_out_of_range``
+     - run pending
+   * - R5
+     - An allocation clear and the reused tag's assignment travelled different paths of unequal
+       depth. With the clear one cycle late, a slot on reused tag 7 finds the old arrived bit and
+       retires against the previous key's block.
+     - high
+     - One ordered slice link carries assignments, clears and the block, applied in that order.
+     - ``r5_tag_reuse`` at the shortest return latency, and the pipeline model (not yet written)
+     - run pending
+   * - R6
+     - With a bare end beat per ray, the ports carry at most 2,000 N / (N + 1) candidates per 1,000
+       cycles for rays of N candidates, so 1,950 needs 39 candidates per ray.
+     - high
+     - ``end`` may be set on a candidate. The workload closes each ray on its last candidate.
+     - ``+test=workload``, its figure ``candidates_per_1000_cycles``
+     - run pending
+   * - R7
+     - A bare end beat on port 0 and a candidate of its ray on port 1 arrive together. The end goes
+       first, the result leaves without the hit, and the candidate opens a wrong ray.
+     - medium
+     - A bare end beat is placed after a same-cycle candidate of its ray.
+     - ``r7_bare_end_order``
+     - run pending
+   * - R8
+     - A fixed-latency line, four slice queues and the skids came to about 4,400 flops, about
+       3,200 um2 at 60% density, in a channel of 3,216 um2 that also holds the fork and the pin
+       escape.
+     - medium
+     - The body and tag queues moved into the slices. Only the skids, the buses, the fork and the
+       branch registers stay in the channel.
+     - the top's placement run (channel utilization and congestion map)
+     - run pending
+   * - R9
+     - The any-hit port registers cannot sit both next to their pins and outside the strip that the
+       late change removes.
+     - low
+     - They sit just west of the strip, and only buffers cross it (about 40 um against the 550 ps
+       budget).
+     - the floorplan check script, and the pin comparison of the late change
+     - run pending
+   * - C1
+     - With the registered ``axi_phase`` used directly as the gate enable, the gate passes the edges
+       one core cycle after the master's. AXI outputs then leave 1.25 ns late and miss the master's
+       budget, while the constraints claim the master's phase.
+     - high
+     - The gate enable is the inverse of the registered ``axi_phase``, so ``clk_axi`` rises on the
+       master's edges.
+     - ``c1_axi_phase``, ``+test=axi``
+     - run pending
+   * - C2
+     - With merging disabled, two lookups of key K allocate tags 4 and 5. Merging is then enabled,
+       or an AXI reset restores it, and the next lookup of K matches both pending entries.
+     - high
+     - Each entry has a mergeable bit, set at allocation only while merging is enabled. A lookup
+       merges only into a mergeable pending entry, of which there is at most one per key.
+     - ``c2_merge_enable``
+     - run pending
+   * - C3
+     - A ray's result leaves while one of its any-hits waits in a bin for its timeout. The consumer
+       reuses the ray number, and the late any-hit is taken as the new ray's.
+     - high
+     - ``chit_anyhits`` gives the ray's any-hit count modulo 512. The consumer reuses a ray number
+       only after that many any-hits.
+     - ``c3_anyhit_count``
+     - run pending
+   * - C4
+     - An end-flagged candidate of a ray on port 0 and another candidate of the ray on port 1 arrive
+       together. Port 0 goes first and closes the ray, and the port 1 candidate lands on a closing
+       context.
+     - medium
+     - A beat with ``end`` is placed after a same-cycle beat of its ray without ``end``. When both
+       carry ``end``, port 0 goes first and the second is dropped.
+     - ``c4_end_order``
+     - run pending
+   * - C5
+     - Every candidate on tag 9 is dropped by the ownership rule while its request waits with
+       ``opreq_ready`` low. The count reaches zero, the entry frees, and tag 9 is requested again
+       for another key while the first request is still outstanding.
+     - high
+     - An entry is freed only when its count is zero and its return has been accepted.
+     - ``c5_drop_with_pending_request``, the message model (``make model``)
+     - run pending
+
+The review also recomputed the field widths and capacities, the SRAM area per slice, the slice and
+die estimates, the six-cycle return path, the one-cycle distance loop (about 700 ps against
+1,130 ps), the merger's occupancy (about 18 of 32 tags in the workload), the pin counts of every
+edge and the slices' share of the IR drop, and found them sound. Its clock insertion estimate to the
+farthest top register, 460 to 540 ps against 595 ps, leaves a thin margin, which the plan notes.
