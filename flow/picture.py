@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF: klayout -zz -r flow/picture.py -rd def=... -rd png=... [-rd extra="LEF ..."]
+# Picture of a placed level from its DEF: klayout -zz -r flow/picture.py -rd def=... -rd png=... [-rd extra="LEF ..."] [-rd supply=off]
 import klayout.db as db
 import klayout.lay as lay
 
@@ -12,6 +12,7 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_special_routing = globals().get("supply", "on") != "off"
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -70,8 +70,17 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr { $chain * $total / $chains }]
   set last [expr { ($chain + 1) * $total / $chains - 1 }]
 
-  # Serpentine up to the north edge, one band of rows at a time, so that each chain ends near
-  # its scan output
+  # Serpentine towards the edge of the chain's scan output, one band of rows at a time, so that
+  # each chain ends near it
+  set direction -increasing
+  set output [$block findBTerm scan_out\[$chain\]]
+  if { $output ne "NULL" } {
+    lassign [$output getFirstPinLocation] found output_x output_y
+    set die [$block getDieArea]
+    if { $found && $output_y < ([$die yMin] + [$die yMax]) / 2 } {
+      set direction -decreasing
+    }
+  }
   set ordered {}
   foreach flop [lrange $flops $first $last] {
     lassign $flop inst x y
@@ -80,7 +89,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     lappend ordered [list $inst $row $key]
   }
   set ordered [lsort -integer -index 2 $ordered]
-  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 1 $direction $ordered]
 
   set net [chain_head $block scan_in\[$chain\]]
   foreach flop $ordered {

@@ -194,8 +194,82 @@ if { [dict exists $settings EAST_KEEPOUT_FRACTION] } {
   }
 }
 
+# Slice group of the top: four mirrored slices in the west share, pins to the row channel, clock
+# pins at the group's centre, both channels at most 12 um wide
+if { $level eq "hau_top" } {
+  set west_limit [expr { [$die xMin] + [setting WEST_FRACTION] * [$die dx] }]
+  set orients {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
+  set slices {}
+  dict for { name orient } $orients {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      lappend failures "slices: $name is missing"
+      continue
+    }
+    lappend slices $inst
+    if { [$inst getOrient] ne $orient } {
+      lappend failures "slices: $name is placed [$inst getOrient], the plan is $orient"
+    }
+  }
+  if { [llength $slices] == 4 } {
+    lassign [lmap inst $slices { $inst getBBox }] lower_left lower_right upper_left upper_right
+    set channels [list \
+      "row channel of the west column" [expr { [$upper_left yMin] - [$lower_left yMax] }] \
+      "row channel of the east column" [expr { [$upper_right yMin] - [$lower_right yMax] }] \
+      "column channel of the lower row" [expr { [$lower_right xMin] - [$lower_left xMax] }] \
+      "column channel of the upper row" [expr { [$upper_right xMin] - [$upper_left xMax] }]]
+    foreach { kind width } $channels {
+      puts "$kind [um $width] um"
+      if { $width <= 0 || $width > round(12.0 * $dbu) } {
+        lappend failures "slices: the $kind is [um $width] um wide, the plan allows more than 0 and at most 12"
+      }
+    }
+    set group_left [expr { min([$lower_left xMin], [$upper_left xMin]) }]
+    set group_right [expr { max([$lower_right xMax], [$upper_right xMax]) }]
+    set group_bottom [expr { min([$lower_left yMin], [$lower_right yMin]) }]
+    set group_top [expr { max([$upper_left yMax], [$upper_right yMax]) }]
+    set centre_x [expr { ($group_left + $group_right) / 2 }]
+    set centre_y [expr { ($group_bottom + $group_top) / 2 }]
+    if { $group_right > $west_limit } {
+      lappend failures "slices: the group reaches [um $group_right] um, past the west share at [um $west_limit] um"
+    }
+
+    foreach inst $slices {
+      set name [$inst getName]
+      set box [$inst getBBox]
+      set facing [expr { [$box yMax] <= $centre_y ? "yMax" : "yMin" }]
+      set corner_x [expr { abs([$box xMin] - $centre_x) < abs([$box xMax] - $centre_x) ? [$box xMin] : [$box xMax] }]
+      set corner_y [$box $facing]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getSigType] in {POWER GROUND} } {
+          continue
+        }
+        set pin_name [[$iterm getMTerm] getName]
+        set pin [$iterm getBBox]
+        if { abs([$pin $facing] - [$box $facing]) > 1 } {
+          lappend failures "slices: pin $name/$pin_name is off the edge that faces the row channel"
+        }
+        if { $pin_name eq "clk" } {
+          set distance [expr { abs(([$pin xMin] + [$pin xMax]) / 2 - $corner_x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $corner_y) }]
+          if { $distance > round(5.0 * $dbu) } {
+            lappend failures "slices: clock pin of $name is [um $distance] um from the corner at the group's centre"
+          }
+        }
+      }
+    }
+  }
+
+  # Other macros in the east region
+  foreach inst $macros {
+    if { [[$inst getMaster] getName] ne "hau_slice" && [[$inst getBBox] xMin] < $west_limit } {
+      lappend failures "macros: [$inst getName] lies west of the east region at [um $west_limit] um"
+    }
+  }
+}
+
 # Scan chains: from each scan input through scan flops to a scan output. Between two flops the
-# chain may pass buffers and inverters that repair added.
+# chain may pass buffers and inverters that repair added. At the top, the chains of the slices
+# pass from a scan input through one slice's scan pins of the same bit to a scan output.
 proc next_in_chain { net } {
   set queue [list $net]
   set visited [dict create]
@@ -220,6 +294,9 @@ proc next_in_chain { net } {
       if { [string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI" } {
         return [list flop $inst]
       }
+      if { [$inst isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] } {
+        return [list block [$inst findITerm "scan_out\[$bit\]"]]
+      }
       if { [regexp {^(BUF|INV|HB)} $master] } {
         foreach other [$inst getITerms] {
           if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
@@ -232,6 +309,7 @@ proc next_in_chain { net } {
   return {}
 }
 set chains 0
+set block_chains 0
 foreach bterm [$block getBTerms] {
   if { ![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL" } {
     continue
@@ -239,12 +317,18 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set flops 0
   set ended 0
+  set through ""
   set seen [dict create]
   while { $net ne "NULL" } {
     lassign [next_in_chain $net] kind object
     if { $kind eq "end" } {
       set ended 1
       break
+    }
+    if { $kind eq "block" && $flops == 0 && $through eq "" && $object ne "NULL" } {
+      set through "[[$object getInst] getName]/[[$object getMTerm] getName]"
+      set net [$object getNet]
+      continue
     }
     if { $kind ne "flop" || [dict exists $seen [$object getName]] } {
       break
@@ -253,9 +337,12 @@ foreach bterm [$block getBTerms] {
     incr flops
     set net [[$object findITerm QN] getNet]
   }
-  if { $ended && $flops > 0 } {
+  if { $ended && $flops > 0 && $through eq "" } {
     incr chains
     puts "scan chain from [$bterm getName]: $flops flops to [$object getName]"
+  } elseif { $ended && $flops == 0 && $through ne "" } {
+    incr block_chains
+    puts "scan chain from [$bterm getName]: through $through to [$object getName]"
   } else {
     puts "scan chain from [$bterm getName] ends after $flops flops"
   }
@@ -263,6 +350,15 @@ foreach bterm [$block getBTerms] {
 set wanted_chains [setting SCAN_CHAINS]
 if { $chains != $wanted_chains } {
   lappend failures "scan: $chains chains run from a scan input to a scan output, the plan has $wanted_chains"
+}
+set wanted_block_chains 0
+foreach inst $macros {
+  if { [[$inst getMaster] getName] eq "hau_slice" } {
+    incr wanted_block_chains [llength [lsearch -all [lmap iterm [$inst getITerms] { [$iterm getMTerm] getName }] {scan_in*}]]
+  }
+}
+if { $block_chains != $wanted_block_chains } {
+  lappend failures "scan: $block_chains chains pass through slices from a scan input to a scan output, the slices have $wanted_block_chains"
 }
 
 # Routing layers within the locked limits, in the settings and in any wire of the DEF

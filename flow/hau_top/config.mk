@@ -1,0 +1,62 @@
+# Layout settings of the top level
+
+export PLATFORM = asap7
+export DESIGN_NAME = hau_top
+export DESIGN_NICKNAME = hau_top
+export FLOW_SCRIPTS = $(abspath $(dir $(DESIGN_CONFIG))..)
+SLICE_VIEWS = $(abspath $(FLOW_SCRIPTS)/../build/hau_slice/views)
+
+# Netlist and constraints
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(SYNTH_DIR)/synth.sdc
+
+# Libraries, with the placed slice's views at each corner
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/hau_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/hau_slice_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/hau_slice_ff.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/hau_slice_tt.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# DFFHQx4 has no scan twin, and repair must not add SLVT cells to the share that synthesis set.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL
+
+# Floorplan: the slices in a 2x2 group in the west, the top logic and the bin register files east
+# of it, and an east strip that the later outline gives away
+export TARGET_ASPECT = 2.0
+export WEST_FRACTION = 0.7
+export EAST_KEEPOUT_FRACTION = 0.1
+export ROW_CHANNEL_UM = 11.88
+export COLUMN_CHANNEL_UM = 4.344
+export EAST_UTILIZATION = 50
+export PLACEMENT_GROWTH = 1.06
+export CORE_MARGIN_UM = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/hau_top/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/hau_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/hau_top/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PIN_HALO_UM = 3.24
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/hau_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYERS = M4 M5 M6 M7
+export PIN_EDGES = cand* west opreq* north opret* north ahit* east chit* south s_axi* south clk south axi_phase south rst_n south scan* south
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export TNS_END_PERCENT = 100

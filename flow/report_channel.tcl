@@ -1,0 +1,105 @@
+# Use of the row channel between the slice rows after placement, and the congestion that a global
+# route finds there and over the whole die
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out $::env(LAYOUT_OUT)
+file mkdir $out
+set report [open $out/channel.txt w]
+
+# Channel between the lower and the upper slices
+set lower_top 0
+set upper_bottom ""
+set left ""
+set right 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "hau_slice" } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] in {R0 MY} } {
+    set lower_top [expr { max($lower_top, [$box yMax]) }]
+  } else {
+    set upper_bottom [expr { $upper_bottom eq "" ? [$box yMin] : min($upper_bottom, [$box yMin]) }]
+  }
+  set left [expr { $left eq "" ? [$box xMin] : min($left, [$box xMin]) }]
+  set right [expr { max($right, [$box xMax]) }]
+}
+if { $upper_bottom eq "" } {
+  utl::error FLW 781 "No slices found in the upper row."
+}
+proc um2 { area } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr { $area / double($dbu) / $dbu }]
+}
+
+# Free row area and the cells in it, by the module of the registers and by kind of cell
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $lower_top && [$box yMax] <= $upper_bottom && [$box xMin] < $right } {
+    set x_max [expr { min([$box xMax], $right) }]
+    set row_area [expr { $row_area + ($x_max - [$box xMin]) * double([$box dy]) }]
+  }
+}
+set cell_area 0
+set kinds [dict create]
+set areas [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $y < $lower_top || $y > $upper_bottom || $x < $left || $x > $right } {
+    continue
+  }
+  set area [expr { [$master getWidth] * double([$master getHeight]) }]
+  set cell_area [expr { $cell_area + $area }]
+  set name [$inst getName]
+  set master_name [$master getName]
+  if { [regexp {^SDF} $master_name] } {
+    regexp {^([^.]+)\.} $name -> owner
+    set kind "registers of [expr { [info exists owner] ? $owner : {the top} }]"
+    unset -nocomplain owner
+  } elseif { [regexp {^TAP} $master_name] } {
+    set kind "taps and end caps"
+  } elseif { [regexp {^(BUF|INV|HB)} $master_name] } {
+    set kind "buffers and inverters"
+  } else {
+    set kind "other logic"
+  }
+  dict incr kinds $kind
+  dict set areas $kind [expr { ([dict exists $areas $kind] ? [dict get $areas $kind] : 0) + $area }]
+}
+puts $report [format "row channel: %.3f um high, %.1f um long, rows %.0f um2, cells %.0f um2, utilization %.1f%%" \
+  [expr { ($upper_bottom - $lower_top) / double($dbu) }] [expr { ($right - $left) / double($dbu) }] \
+  [um2 $row_area] [um2 $cell_area] [expr { 100.0 * $cell_area / max($row_area, 1) }]]
+puts $report "\ncells count area_um2"
+foreach kind [lsort [dict keys $kinds]] {
+  puts $report [format "%-40s %6d %8.1f" $kind [dict get $kinds $kind] [um2 [dict get $areas $kind]]]
+}
+
+# Global route, accepting overflow so that its places can be counted
+if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+utl::redirectStringBegin
+global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
+set route_log [utl::redirectStringEnd]
+puts $report "\nglobal route"
+foreach line [split $route_log "\n"] {
+  if { [regexp {^(M\d|Total)\s} [string trim $line]] || [regexp {overflow|Overflow} $line] } {
+    puts $report $line
+  }
+}
+close $report
+close [open $::env(LAYOUT_MARK) w]
