@@ -2,7 +2,7 @@
 
 MODEL_DIR := model
 MODEL_BUILD := build/model
-MODEL_NAMES := messages
+MODEL_NAMES := messages pipeline
 MODEL_THREADS := 4
 RUMUR := rumur
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off
@@ -10,7 +10,8 @@ MODEL_CC := cc
 MODEL_CFLAGS := -O2 -mcx16
 
 # Broken variants: FAULT value and the beat budget that reaches each error
-MODEL_FAULTS := messages:1:2 messages:2:2 messages:3:3 messages:4:2 messages:5:2
+MODEL_FAULTS := messages:1:2 messages:2:2 messages:3:3 messages:4:2 messages:5:2 \
+  pipeline:1:3 pipeline:2:3 pipeline:3:3 pipeline:4:3 pipeline:5:3 pipeline:6:3
 
 .PHONY: model model-faults
 .SECONDARY:
@@ -31,7 +32,8 @@ $(MODEL_BUILD)/%.checked: $(MODEL_BUILD)/%.verifier
 	grep -v "^	 thread" $(MODEL_BUILD)/$*.log | tail -n 12
 	touch $@
 
-# Each variant must fail with an error trace, else the check itself is broken
+# Each variant must fail with an error trace, else the check itself is broken. A cover that
+# is not reached also counts as an error, so a failed check or a violated property is required.
 model-faults:
 	mkdir -p $(MODEL_BUILD)/faults
 	@set -e; for item in $(MODEL_FAULTS); do \
@@ -46,5 +48,6 @@ model-faults:
 	    echo "$$name fault $$fault: no error reported"; exit 1; \
 	  fi; \
 	  grep -q "error(s) found" $$variant.log; \
+	  grep -qE "failed|violated" $$variant.log; \
 	  echo "$$name fault $$fault: $$(grep -E 'failed|violated' $$variant.log | head -n 1 | sed 's/^[[:space:]]*//')"; \
 	done
