@@ -63,9 +63,11 @@ module hau_result_arbiter (
     end
   end
 
+  // A buffer is empty whenever its ready is high, so it loads on ready alone and the slice's
+  // valid, which crosses the channel, drives no enable.
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
-      if (capture[slice]) begin
+      if (slice_ready[slice]) begin
         held_ray[slice] <= slice_ray[slice];
         held_hit[slice] <= slice_hit[slice];
         held_distance[slice] <= slice_distance[slice];
