@@ -50,6 +50,8 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/hau_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
 export PIN_LAYERS = M4 M5 M6 M7
 export PIN_EDGES = cand* west opreq* north opret* north ahit* east chit* south s_axi* south clk south axi_phase south rst_n south scan* south
 
@@ -60,3 +62,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export TNS_END_PERCENT = 100
+
+# Clock tree: a trunk of our own, trees only on its leaf nets, and repair once the tree stands
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hau_top/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/hau_top/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

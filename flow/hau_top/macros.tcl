@@ -108,6 +108,17 @@ keep_out $block [expr { $west + $slice_width }] $bottom $east $group_top
 keep_out $block [$core xMin] $bottom $west $group_top
 keep_out $block $group_right $bottom $east_left $group_top
 
+# The rows along the group's south and north edges are reached only over a whole slice on M7.
+# The placer had put about 1,000 cells there, so a soft blockage keeps logic out, while buffers of
+# the clock and scan inputs at the south pins may still go in.
+foreach strip [list [list [$core yMin] $bottom] [list $group_top [$core yMax]]] {
+  lassign $strip y_min y_max
+  if { $y_max > $y_min } {
+    set blockage [odb::dbBlockage_create $block [$core xMin] $y_min $east_left $y_max]
+    $blockage setSoft
+  }
+}
+
 # East strip that the later outline gives away: wires cross it, cells stay out
 set strip_left [expr { [$die xMax] - round($::env(EAST_KEEPOUT_FRACTION) * [$die dx]) }]
 set site [expr { round(0.054 * $dbu) }]

@@ -1,0 +1,40 @@
+# Timing repair on the built tree, with the port delays taken from the mean clock arrival
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_TIMING_SDC)
+
+# The scan enable is left free for the rest of the flow, so that hold repair also covers the
+# shift paths. Its setup is relaxed to about the 3 ns that the shift mode gives it, or repair would
+# buffer its whole tree for a functional cycle in which it never switches. The cycles count on the
+# capturing clock, so the AXI registers get their own pair: a hold shift of two clk_axi cycles
+# asked for 2.2 ns of hold buffers on their scan enables.
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks clk_core]
+set_multicycle_path -hold 2 -from [get_ports scan_en] -to [get_clocks clk_core]
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk_axi]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks clk_axi]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Latency of the trunk's branches before repair
+proc report_branches { } {
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1
+    foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+      report_arrival -scene $corner -digits 1 [get_pins $slice/clk]
+    }
+  }
+}
+report_branches
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_branches
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
