@@ -19,8 +19,18 @@
     "rtl/hau_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "hau_tb",
     "files": [
@@ -39,13 +49,38 @@
     ],
     "inc": [],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=merger",
+      "+test=slice",
+      "+test=anyhit",
+      "+test=axi",
+      "+test=resets +seed=3",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=model"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10
   },
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/hau_slice/config.mk", "sdc": ["constraints/hau_slice.func.sdc"]},
+  "flow": {
+    "config": "flow/hau_slice/config.mk",
+    "sdc": [
+      "constraints/hau_slice.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

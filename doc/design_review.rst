@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it and recomputing its budgets. Findings R1 to R9 come from that review, and C1 to C5 from a
 second review of the settled interface. The fixes are in the plan and the interface document. Tests
-are named as the testbench names its runs (``+test=NAME``) and its directed cases.
+are named as the testbench names its runs (``+test=NAME``) and the directed cases that each run
+prints. The status column gives the result of the bench at commit 5dba26e, in the simulator and in
+Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,8 @@ are named as the testbench names its runs (``+test=NAME``) and its directed case
      - high
      - Returns echo the key. A return is accepted only when its tag is pending and its key matches,
        otherwise it is dropped and counted as stray.
-     - ``+test=directed``: ``r1_stale_return``, ``r1_duplicate_return``
-     - run pending
+     - ``+test=merger``: "R1 stale returns held across a core reset and released into reused tags", "R1 duplicate returns and returns with a wrong key"; ``+test=model``: F1, F5
+     - passes
    * - R2
      - ``clk_axi`` had no phase reference, so a master on the other phase loses half an AXI cycle
        while static timing passes. Resetting the divider stops or shifts ``clk_axi`` in mid-traffic,
@@ -33,9 +35,8 @@ are named as the testbench names its runs (``+test=NAME``) and its directed case
      - high
      - ``axi_phase``, registered at its pin, drives the divider's gate. The divider has no reset and
        the constraints state the phase.
-     - ``+test=resets``, ``+test=axi``, ``r2_axi_resets``, the four-state reset simulation, AXI
-       port budgets in sign-off timing
-     - run pending
+     - ``+test=resets`` (each reset alone, together, at minimum length, in each cycle of an AXI transfer), ``+test=axi``: "case 1"; AXI port budgets in the constraints
+     - passes; sign-off timing of the AXI ports not yet run
    * - R3
      - Bins holding 4 and 6 entries both write their next entry to pair 0, which has one write port,
        and one entry is lost. Two writers into a bin holding 31 entries take positions 31 and 32,
@@ -43,8 +44,8 @@ are named as the testbench names its runs (``+test=NAME``) and its directed case
      - high
      - The second any-hit of a cycle is taken only when it writes the other pair and stays inside
        its bin, otherwise it waits a cycle. An assertion in the coalescer checks both.
-     - ``r3_pair_collision``, ``r3_bin_end``
-     - run pending
+     - ``+test=anyhit``: "R3 any-hits from every slice into two shaders, bins filling to 32"; the coalescer assertions ``pair_single_write`` and ``bin_no_overrun``
+     - passes
    * - R4
      - Two rays with equal ray[6:0] share one context, and the end of one orphans the other's slot,
        whose tag never frees. After 32 such leaks the merger has no tag left. With
@@ -53,30 +54,30 @@ are named as the testbench names its runs (``+test=NAME``) and its directed case
      - A context is owned by one ray tag until its result leaves. Beats of another tag are dropped,
        counted and reported as retired. Out-of-range contexts are dropped at intake before any
        lookup.
-     - ``r4_second_ray``, ``r4_out_of_range``
-     - run pending
+     - ``+test=slice``: "R4 second ray on a live context", "R4 context outside RAYS_PER_SLICE", "R4 end advances the context"
+     - passes
    * - R5
      - An allocation clear and the reused tag's assignment travelled different paths of unequal
        depth. With the clear one cycle late, a slot on reused tag 7 finds the old arrived bit and
        retires against the previous key's block.
      - high
      - One ordered slice link carries assignments, clears and the block, applied in that order.
-     - ``r5_tag_reuse`` at the shortest return latency, and the pipeline model (not yet written)
-     - run pending
+     - ``+test=merger``: "R5 tag reuse at the shortest return latency"; the pipeline model (``make model``)
+     - passes
    * - R6
      - With a bare end beat per ray, the ports carry at most 2,000 N / (N + 1) candidates per 1,000
        cycles for rays of N candidates, so 1,950 needs 39 candidates per ray.
      - high
      - ``end`` may be set on a candidate. The workload closes each ray on its last candidate.
-     - ``+test=workload``, its figure ``candidates_per_1000_cycles``
-     - run pending
+     - ``+test=workload`` and its figure ``candidates_per_1000_cycles`` (goal at least 1,950)
+     - passes, 1,994
    * - R7
      - A bare end beat on port 0 and a candidate of its ray on port 1 arrive together. The end goes
        first, the result leaves without the hit, and the candidate opens a wrong ray.
      - medium
      - A bare end beat is placed after a same-cycle candidate of its ray.
-     - ``r7_bare_end_order``
-     - run pending
+     - ``+test=slice``: "R7 bare end on port 0 with a candidate of its ray on port 1"
+     - passes
    * - R8
      - A fixed-latency line, four slice queues and the skids came to about 4,400 flops, about
        3,200 um2 at 60% density, in a channel of 3,216 um2 that also holds the fork and the pin
@@ -84,16 +85,16 @@ are named as the testbench names its runs (``+test=NAME``) and its directed case
      - medium
      - The body and tag queues moved into the slices. Only the skids, the buses, the fork and the
        branch registers stay in the channel.
-     - the top's placement run (channel utilization and congestion map)
-     - run pending
+     - the top's placement and global route (runs/2026-12-23-top-placement)
+     - open: channel 37.5% full; global-route overflow 27,170 tracks, then 32 after the grid change
    * - R9
      - The any-hit port registers cannot sit both next to their pins and outside the strip that the
        late change removes.
      - low
      - They sit just west of the strip, and only buffers cross it (about 40 um against the 550 ps
        budget).
-     - the floorplan check script, and the pin comparison of the late change
-     - run pending
+     - the floorplan check (``make check-floorplan``), and the pin comparison of the late change
+     - floorplan check passes; pin comparison not yet built
    * - C1
      - With the registered ``axi_phase`` used directly as the gate enable, the gate passes the edges
        one core cycle after the master's. AXI outputs then leave 1.25 ns late and miss the master's
@@ -101,24 +102,24 @@ are named as the testbench names its runs (``+test=NAME``) and its directed case
      - high
      - The gate enable is the inverse of the registered ``axi_phase``, so ``clk_axi`` rises on the
        master's edges.
-     - ``c1_axi_phase``, ``+test=axi``
-     - run pending
+     - ``+test=axi``: "case 1: AXI phase, writes read back at the master's edges"
+     - passes
    * - C2
      - With merging disabled, two lookups of key K allocate tags 4 and 5. Merging is then enabled,
        or an AXI reset restores it, and the next lookup of K matches both pending entries.
      - high
      - Each entry has a mergeable bit, set at allocation only while merging is enabled. A lookup
        merges only into a mergeable pending entry, of which there is at most one per key.
-     - ``c2_merge_enable``
-     - run pending
+     - ``+test=merger``: "case 2: merging turned on during traffic", "case 2: AXI reset alone with duplicate keys pending"; ``+test=model``: F3
+     - passes
    * - C3
      - A ray's result leaves while one of its any-hits waits in a bin for its timeout. The consumer
        reuses the ray number, and the late any-hit is taken as the new ray's.
      - high
      - ``chit_anyhits`` gives the ray's any-hit count modulo 512. The consumer reuses a ray number
        only after that many any-hits.
-     - ``c3_anyhit_count``
-     - run pending
+     - ``+test=anyhit``: "case 3: result leaves while its any-hits wait in a bin", "case 3: result leaves while ahit_ready is held low", "chit_anyhits counts modulo 512"
+     - passes
    * - C4
      - An end-flagged candidate of a ray on port 0 and another candidate of the ray on port 1 arrive
        together. Port 0 goes first and closes the ray, and the port 1 candidate lands on a closing
@@ -126,16 +127,16 @@ are named as the testbench names its runs (``+test=NAME``) and its directed case
      - medium
      - A beat with ``end`` is placed after a same-cycle beat of its ray without ``end``. When both
        carry ``end``, port 0 goes first and the second is dropped.
-     - ``c4_end_order``
-     - run pending
+     - ``+test=slice``: "case 4: end-flagged candidate on port 0 with a candidate of its ray on port 1", "both beats of one ray with end in one cycle"
+     - passes
    * - C5
      - Every candidate on tag 9 is dropped by the ownership rule while its request waits with
        ``opreq_ready`` low. The count reaches zero, the entry frees, and tag 9 is requested again
        for another key while the first request is still outstanding.
      - high
      - An entry is freed only when its count is zero and its return has been accepted.
-     - ``c5_drop_with_pending_request``, the message model (``make model``)
-     - run pending
+     - ``+test=slice``: "case 5: ownership drops with opreq_ready low and delayed returns"; ``+test=model``: F2; the message model
+     - passes
 
 The review also recomputed the field widths and capacities, the SRAM area per slice, the slice and
 die estimates, the six-cycle return path, the one-cycle distance loop (about 700 ps against

@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+One row per run that decided something. Figures are from the run's own reports under
+``build/<level>/``. WNS and TNS are setup at the slow corner (SS) with the functional SDC, scan
+flops, clock gates, 5% derates and 40 ps uncertainty in; before the clock tree they use ideal
+clocks. Area is the standard-cell area without macros. A dash means the stage was not reached.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records
+=======
+
+.. toctree::
+   :maxdepth: 1
+
+   2026-12-23-first-synthesis
+   2026-12-23-slice-placement
+   2026-12-23-top-placement

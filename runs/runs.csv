@@ -1,0 +1,7 @@
+run,level,RTL,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cells,area (um2)
+synth-1,hau_slice,RAYS_PER_SLICE 32,synthesis,0 (estimate),0,-,-,-,"34,941","6,229"
+synth-2,hau_slice,RAYS_PER_SLICE 24 (eb0148f),synthesis,-76 (estimate),"-3,135",-,-,-,"29,682","6,022"
+synth-3,hau_top,3272be2,synthesis,-110 (estimate),"-3,735",-,-,-,"31,482","5,537"
+place-1,hau_slice,RAYS_PER_SLICE 32,global placement,+19.9,0,-,-,-,"34,941",-
+place-2,hau_slice,eb0148f,global placement,+27.5,0,-,-,-,"29,682","7,117"
+place-3,hau_top,3272be2 with the slice views of place-2,global placement and trial global route,-42.9,-42.9,-,"27,170",-,"31,482",-
