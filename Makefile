@@ -51,13 +51,15 @@ early-top: synth-top
 test:
 	tests/run_bench.sh
 
-# Continuous integration: sources and bench, the slice through global placement, equivalence of
-# its placed netlist, the floorplan check and the early constraint check of both levels
+# Continuous integration: sources, bench and mutants (the top's draw covers the slices' RTL too),
+# the slice through global placement, the floorplan check and its bad input, equivalence of the
+# placed slice netlist, and the early constraint check of both levels
 ci:
 	$(SIGNOFF) run signoff/hau_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-hau_slice
-	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-hau_top
+	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-hau_top
 	$(MAKE) place-slice
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 	$(MAKE) eqcheck-slice
 	$(MAKE) early
 

@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF: klayout -zz -r flow/picture.py -rd def=... -rd png=... [-rd extra="LEF ..."] [-rd supply=off]
+# Picture of a placed level from its DEF: klayout -zz -r flow/picture.py -rd def=... -rd png=... [-rd extra="LEF ..."] [-rd supply=off] [-rd width=... -rd height=...]
 import klayout.db as db
 import klayout.lay as lay
 
@@ -20,4 +20,4 @@ view.set_config("grid-visible", "false")
 view.load_layout(globals()["def"], options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1600, 1100)
+view.save_image(png, int(globals().get("width", 1600)), int(globals().get("height", 1100)))
