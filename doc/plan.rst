@@ -64,7 +64,7 @@ of which loads only when its slice is in the mask. The block is thus replicated 
 fork toward the slices that wait on it, as in "A General Packet Replication Scheme for Multicasting
 in Interconnection Networks", section II.B.
 
-A slice holds ``RAYS_PER_SLICE`` ray contexts (32 in this build) of eight slots each. Its body queue
+A slice holds ``RAYS_PER_SLICE`` ray contexts (24 in this build) of eight slots each. Its body queue
 takes up to two beats a cycle, which take consecutive positions from a running sum of the two valid
 bits, as the buffer-address running adder of "A General Expansion Architecture for Large-Scale
 Multicast ATM Switches", section II.B does. Its tag queue takes the link's assignments in the same
@@ -193,7 +193,8 @@ shift   1         clk_scan                       scan shift, every clock gate op
 Sizes
 =====
 
-The figures in this section are a first estimate, to be redone from the first synthesis.
+The first part of this section is the first estimate. The sizes the layout uses follow from the
+first synthesis, below it.
 
 Slice area
 ----------
@@ -231,10 +232,37 @@ Total                                                        10,648
 =========================================  ================  ========
 
 With 10,648 flops the cell area grows to about 5,600 um2, the slice to (5,600 + 898) / 0.52 =
-12,500 um2 and its outline to about 137 x 91 um. The floorplan below keeps the first estimate until
-the first synthesis decides between the two. The slice cells are expected near 25,000, and the top's
-own near 15,000, so the unit comes to about 115,000 cells with four slices. ``RAYS_PER_SLICE`` is
-set once from the first synthesis to come nearest that total.
+12,500 um2 and its outline to about 137 x 91 um. The slice cells were expected near 25,000, and the
+top's own near 15,000, so the unit would come to about 115,000 cells with four slices.
+``RAYS_PER_SLICE`` is set once from the first synthesis to come nearest that total.
+
+From the first synthesis
+------------------------
+
+The first synthesis (runs/2026-12-23-first-synthesis) gave 34,941 cells and 11,969 registers a slice
+at 32 rays, 29,682 cells and 10,809 registers at 24, and 31,482 cells of the top's own. The unit
+comes to 171,246 cells at 32 rays and 150,210 at 24, so we set ``RAYS_PER_SLICE`` to 24, the value
+nearest 115,000. The top is twice its estimate because the merger (3,149 registers and two 40-bit
+compares against all 32 entries) and the coalescer's slice buffers were not in it.
+
+The layout sizes each level from its netlist. Flops are counted as their scan replacements, and 6%
+is added for repair.
+
+=========================================  ======================================  ================
+Item                                       Derivation                              Result
+=========================================  ======================================  ================
+Slice outline                              cells and macros at 52%, 1.5:1          147.3 x 98.3 um
+Row channel and column channel             on the slices' pin and track grids      11.9 um, 4.3 um
+Slice group                                2 x 147.3 + 4.3, 2 x 98.3 + 11.9        299.0 x 208.4 um
+Die width                                  (1.08 + 299.0) / 0.70                   428.6 um
+Top logic and bin register files           (4,950 x 1.06 + 1,124) / 0.50           12,740 um2
+Die width the top logic alone would need   sqrt(12,740 x 2 / 0.20)                 356.9 um
+Die                                        slice group decides, 2:1, on 1.08 um    429.8 x 214.9 um
+East region                                x from 300.9 to 386.9 um                86.0 um wide
+East strip                                 one tenth of the width                  43.0 um wide
+=========================================  ======================================  ================
+
+The tables below keep the first estimate, which placed the same structure in a smaller die.
 
 Die and regions
 ---------------
