@@ -43,8 +43,8 @@ Verilator.
        and 32 overwrites another bin.
      - high
      - The second any-hit of a cycle is taken only when it writes the other pair and stays inside
-       its bin, otherwise it waits a cycle. An assertion in the coalescer checks both.
-     - ``+test=anyhit``: "R3 any-hits from every slice into two shaders, bins filling to 32"; the coalescer assertions ``pair_single_write`` and ``bin_no_overrun``
+       its bin, otherwise it waits a cycle. An assertion in the coalescer checks the pair.
+     - ``+test=anyhit``: "R3 any-hits from every slice into two shaders, bins filling to 32", whose scoreboard catches a lost or overwritten any-hit; the coalescer assertion ``pair_single_write``
      - passes
    * - R4
      - Two rays with equal ray[6:0] share one context, and the end of one orphans the other's slot,

@@ -50,3 +50,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["bus0_data[0]", "bus0_data[1]", "bus1_data[0]", "bus1_data[1]"]
+reason = "the slice-number bits of the ray on the shared candidate buses; each slice knows its own number, so it reads only ray[17:2]"
