@@ -57,3 +57,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 6
 export TNS_END_PERCENT = 100
+
+# Clock tree. LVT buffers keep the insertion near 250 ps, where RVT ones gave about 310 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Timing repair after the tree, in a hook that reads the constraints again with the tree built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/hau_slice/cts.tcl
+export SLICE_TIMING_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+export HOLD_SLACK_MARGIN = 25
+
+# Routing, in detail only once the global routes time within 25 ps of the clock. The seed is the
+# first that reached the east pins of the low record file without a via beside its supply strap.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hau_slice/route.tcl
+export ROUTE_SETUP_FLOOR = -25
+export OR_SEED = 4
+
+# Final database, with each port's net under the port's name
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/hau_slice/final.tcl

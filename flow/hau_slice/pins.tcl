@@ -83,5 +83,5 @@ foreach group $ordered {
 }
 
 # Clock at the inner corner, so that the four mirrored slices take it at the group's centre
-set clock_x [expr { $die_right - $edge - 0.012 - 4 * $track }]
+set clock_x [expr { $die_right - $edge + 0.012 - 4 * $track }]
 place_pin -pin_name clk -layer $layer -location [list $clock_x $y] -pin_size [list 0.024 $length]
