@@ -7,7 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # Four threads, fixed, so that placements repeat
 LAYOUT_CORES := 4
 
-.PHONY: floorplan-slice place-slice place-top floorplan-top views-slice check-floorplan check-floorplan-bad picture-slice
+.PHONY: floorplan-slice place-slice place-top floorplan-top views-slice check-floorplan check-floorplan-bad picture-slice \
+  picture-top channel-top
 
 layout_home = $(abspath $(BUILD))/$(1)
 layout_results = $(call layout_home,$(1))/results
@@ -26,7 +27,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Stages redone when their scripts change, by the database that each one writes
 stage_scripts_1_synth = flow/$(1)/config.mk
-stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/scan_swap.tcl
+stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/scan_swap.tcl \
+  $(if $(filter hau_top,$(1)),$(SLICE_VIEWS)/hau_slice.lef $(SLICE_VIEWS)/hau_slice_ss.lib $(SLICE_VIEWS)/hau_slice_ff.lib \
+    flow/hau_top/fastroute.tcl)
 stage_scripts_2_2_floorplan_macro = flow/$(1)/macros.tcl
 stage_scripts_2_3_floorplan_tapcell = flow/taps.tcl
 stage_scripts_2_4_floorplan_pdn = flow/$(1)/pdn.tcl flow/check_supply.tcl
@@ -68,16 +71,20 @@ place-slice: synth-slice
 	$(call layout_script,hau_slice,flow/check_setup.tcl,checks)
 	$(call layout_script,hau_slice,flow/report_placed.tcl,report)
 
-# Views of the placed slice for the top: the constraints without the port driver, which the
-# timing model would otherwise count into every arc, and one session per corner
+# Views of the slice for the top, from the routed database where it is newer than the placed one:
+# the constraints without the port driver, which the timing model would otherwise count into every
+# arc, and one session per corner
 SLICE_VIEWS = $(BUILD)/hau_slice/views
 
 views-slice: place-slice
 	@mkdir -p $(SLICE_VIEWS)
 	grep -v set_driving_cell $(call layout_results,hau_slice)/1_2_yosys.sdc > $(SLICE_VIEWS)/views.sdc
-	@for view in slow:ss fast:ff typical:tt; do \
-	  $(call orfs,hau_slice) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$${view##*:} \
-	    CORNERS=$${view%%:*} VIEW_TAG=$${view##*:} VIEW_SOURCE=3_place.odb VIEW_SDC=$(abspath $(SLICE_VIEWS))/views.sdc \
+	@source=3_place.odb; script=write_views.tcl; \
+	if [ $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_RESULTS)/3_place.odb ]; then source=6_final.odb; script=write_routed_views.tcl; fi; \
+	echo "Views of hau_slice from $$source"; \
+	for view in slow:ss fast:ff typical:tt; do \
+	  $(call orfs,hau_slice) run RUN_SCRIPT=$(abspath flow)/$$script RUN_LOG_NAME_STEM=views_$${view##*:} \
+	    CORNERS=$${view%%:*} VIEW_TAG=$${view##*:} VIEW_SOURCE=$$source VIEW_SDC=$(abspath $(SLICE_VIEWS))/views.sdc \
 	    LAYOUT_OUT=$(abspath $(SLICE_VIEWS)) LAYOUT_MARK=$(abspath $(SLICE_VIEWS))/$${view##*:}.passed > /dev/null \
 	    && test -f $(SLICE_VIEWS)/$${view##*:}.passed || { echo "The $${view##*:} view of hau_slice failed"; exit 1; }; \
 	  rm -f $(SLICE_VIEWS)/$${view##*:}.passed; \
@@ -88,16 +95,107 @@ views-slice: place-slice
 picture-slice:
 	klayout -zz -r flow/picture.py -rd def=$(BUILD)/hau_slice/place/placed.def -rd png=$(BUILD)/hau_slice/place/placed.png
 
-# Top
+# Slice from the clock tree to GDS, on eight threads. A stage is redone when the database before it
+# is newer, and loses its own database when its hook script changes. Settings live in the slice's
+# config.mk, whose changes redo the layout from synthesis.
+.PHONY: cts-slice route-slice final-slice
+
+SLICE_RESULTS = $(call layout_results,hau_slice)
+SLICE_FINAL = $(BUILD)/hau_slice/final
+ROUTE_CORES := 8
+slice_route = $(call orfs,hau_slice) NUM_CORES=$(ROUTE_CORES)
+route_hooks_4_1_cts = flow/hau_slice/cts.tcl
+route_hooks_5_1_grt = flow/hau_slice/route.tcl
+route_hooks_6_1_fill = flow/hau_slice/final.tcl
+
+define route_hooks
+	@mkdir -p $(BUILD)/hau_slice/stamps
+	@cat $(route_hooks_$(1)) | sha256sum > $(BUILD)/hau_slice/stamps/$(1).new; \
+	if ! cmp -s $(BUILD)/hau_slice/stamps/$(1).new $(BUILD)/hau_slice/stamps/$(1); then \
+	  rm -f $(SLICE_RESULTS)/$(1).odb; mv $(BUILD)/hau_slice/stamps/$(1).new $(BUILD)/hau_slice/stamps/$(1); \
+	else rm $(BUILD)/hau_slice/stamps/$(1).new; fi
+endef
+
+cts-slice: place-slice
+	$(call route_hooks,4_1_cts)
+	$(slice_route) $(addprefix $(SLICE_RESULTS)/,4_cts.odb 4_cts.sdc)
+
+# The global route's hook stops the flow before detailed routing if timing is far from met
+route-slice: cts-slice
+	$(call route_hooks,5_1_grt)
+	$(slice_route) $(SLICE_RESULTS)/5_1_grt.odb
+	$(slice_route) $(addprefix $(SLICE_RESULTS)/,5_route.odb 5_route.sdc)
+
+# Final DEF, netlist and GDS where sign-off reads them, copied only when their content changes, and
+# the timing, clock tree and picture of each new layout
+final-slice: route-slice
+	$(call route_hooks,6_1_fill)
+	$(slice_route) $(addprefix $(SLICE_RESULTS)/,6_final.def 6_final.v 6_final.sdc)
+	@if [ ! -f $(SLICE_RESULTS)/6_final.gds -o $(SLICE_RESULTS)/6_final.def -nt $(SLICE_RESULTS)/6_final.gds ]; then \
+	  $(slice_route) do-gds; fi
+	@mkdir -p $(SLICE_FINAL)
+	@for kind in def gds v; do \
+	  cmp -s $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/final.$$kind || cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/final.$$kind; \
+	done
+	@if [ $(SLICE_FINAL)/final.def -nt $(SLICE_FINAL)/timing.txt ]; then \
+	  rm -f $(SLICE_FINAL)/report.passed; \
+	  $(slice_route) run RUN_SCRIPT=$(abspath flow/report_routed.tcl) RUN_LOG_NAME_STEM=final_report \
+	    LAYOUT_OUT=$(abspath $(SLICE_FINAL)) LAYOUT_MARK=$(abspath $(SLICE_FINAL))/report.passed > /dev/null; \
+	  test -f $(SLICE_FINAL)/report.passed || { echo "The report of the routed hau_slice failed"; exit 1; }; \
+	  klayout -zz -r flow/picture.py -rd def=$(SLICE_FINAL)/final.def -rd png=$(SLICE_FINAL)/final.png; \
+	fi
+	@cat $(SLICE_FINAL)/timing.txt
+
+# Top, on the views of the placed slice; new views redo its layout from the floorplan
+slice_views_ready = @test -f $(SLICE_VIEWS)/hau_slice.lef || { echo "$(SLICE_VIEWS) has no slice views: run make views-slice first"; exit 1; }
+
 floorplan-top: synth-top
+	$(slice_views_ready)
 	$(call layout_inputs,hau_top)
 	$(call orfs,hau_top) $(call layout_results,hau_top)/2_floorplan.odb
 
 place-top: synth-top
+	$(slice_views_ready)
 	$(call layout_inputs,hau_top)
 	$(call orfs,hau_top) $(addprefix $(call layout_results,hau_top)/,3_place.odb 3_place.sdc)
 	$(call layout_script,hau_top,flow/check_setup.tcl,checks)
 	$(call layout_script,hau_top,flow/report_placed.tcl,report)
+
+picture-top:
+	klayout -zz -r flow/picture.py -rd def=$(BUILD)/hau_top/place/placed.def -rd png=$(BUILD)/hau_top/place/placed.png \
+	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off
+
+# Use of the row channel between the slice rows, and routing congestion after a global route
+channel-top:
+	$(call layout_script,hau_top,flow/report_channel.tcl,channel)
+
+# Top from the clock tree to GDS, on six threads, after the placement is brought up to date. A
+# stage whose hook scripts changed loses its database.
+.PHONY: cts-top route-top final-top
+
+TOP_RESULTS = $(call layout_results,hau_top)
+TOP_FINAL = $(BUILD)/hau_top/final
+top_route = $(call orfs,hau_top) NUM_CORES=6
+top_hooks_4_1_cts = flow/hau_top/cts.tcl flow/hau_top/cts_repair.tcl
+
+cts-top: place-top
+	@cat $(top_hooks_4_1_cts) | sha256sum > $(BUILD)/hau_top/stamps/4_1_cts.new; \
+	if ! cmp -s $(BUILD)/hau_top/stamps/4_1_cts.new $(BUILD)/hau_top/stamps/4_1_cts; then \
+	  rm -f $(TOP_RESULTS)/4_1_cts.odb; mv $(BUILD)/hau_top/stamps/4_1_cts.new $(BUILD)/hau_top/stamps/4_1_cts; \
+	else rm $(BUILD)/hau_top/stamps/4_1_cts.new; fi
+	$(top_route) $(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc)
+
+route-top: cts-top
+	$(top_route) $(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc)
+
+final-top: route-top
+	$(top_route) $(addprefix $(TOP_RESULTS)/,6_final.def 6_final.v 6_final.sdc)
+	@if [ ! -f $(TOP_RESULTS)/6_final.gds -o $(TOP_RESULTS)/6_final.def -nt $(TOP_RESULTS)/6_final.gds ]; then \
+	  $(top_route) do-gds; fi
+	@mkdir -p $(TOP_FINAL)
+	@for kind in def gds v; do \
+	  cmp -s $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind || cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind; \
+	done
 
 # Floorplan check on both placed levels, and once on a broken floorplan that it must refuse
 FLOORPLAN_CHECK = $(LAYPNR) -no_init -threads $(LAYOUT_CORES) -exit signoff/check_floorplan.tcl
