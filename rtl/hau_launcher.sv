@@ -158,14 +158,25 @@ module hau_launcher
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (arrive_valid && push_position == 2'(entry)) begin
         queue_data[entry] <= read_data[arrive_pair];
-        queue_last[entry] <= arrive_last;
         queue_shader[entry] <= arrive_shader;
         queue_bin[entry] <= arrive_bin;
       end else if (pop && entry < QUEUE_DEPTH - 1) begin
         queue_data[entry] <= queue_data[entry+1];
-        queue_last[entry] <= queue_last[entry+1];
         queue_shader[entry] <= queue_shader[entry+1];
         queue_bin[entry] <= queue_bin[entry+1];
+      end
+    end
+  end
+
+  // The last flag frames batches on the port, so it is known from reset on like the valid
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (!rst_n) begin
+        queue_last[entry] <= 1'b0;
+      end else if (arrive_valid && push_position == 2'(entry)) begin
+        queue_last[entry] <= arrive_last;
+      end else if (pop && entry < QUEUE_DEPTH - 1) begin
+        queue_last[entry] <= queue_last[entry+1];
       end
     end
   end
