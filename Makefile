@@ -7,7 +7,7 @@ SIGNOFF := signoff
 SIGNOFF_JOBS ?= 4
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth-slice synth-top eqcheck-slice early early-slice early-top test ci signoff
+.PHONY: all FORCE synth-slice synth-top equivalence-slice early early-slice early-top test ci signoff
 
 all: synth-slice synth-top
 
@@ -36,7 +36,7 @@ synth-slice: $(BUILD)/hau_slice/synth/synth.v
 synth-top: $(BUILD)/hau_top/synth/synth.v
 
 # Equivalence of the slice's last netlist with the RTL
-eqcheck-slice: $(BUILD)/hau_slice/eqcheck/passed
+equivalence-slice: $(SLICE_EQUIVALENCE)
 
 # Constraints and taps of every level, on the placed DEF where it exists
 early: early-slice early-top
@@ -60,7 +60,7 @@ ci:
 	$(MAKE) place-slice
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
-	$(MAKE) eqcheck-slice
+	$(MAKE) equivalence-slice
 	$(MAKE) early
 
 # Every level from a clean checkout, the slice first because the top reads its views
@@ -69,3 +69,81 @@ signoff:
 	$(SIGNOFF) run signoff/hau_slice.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) final-top
 	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS)
+
+# Own sign-off checks
+OWN := $(BUILD)/own
+SLICE_NETLIST := $(BUILD)/hau_slice/final/final.v
+TOP_NETLIST := $(BUILD)/hau_top/final/final.v
+last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/place/placed.v $(BUILD)/$(1)/synth/synth.v) $(BUILD)/$(1)/final/final.v)
+
+.PHONY: check-own check-own-bad check-reset check-vt check-scan check-scan-slice \
+  check-scan-top check-reset-bad check-vt-bad check-scan-bad
+
+check-own:
+	@failed=""; \
+	for target in check-reset check-vt check-scan; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
+	echo "Own checks passed"
+
+check-own-bad: check-reset-bad check-vt-bad check-scan-bad
+
+# Four-state reset, on the RTL and with the routed slice netlist in the top's RTL
+check-reset:
+	@failed=0; \
+	signoff/check_reset.sh $(OWN)/reset-rtl || failed=1; \
+	signoff/check_reset.sh $(OWN)/reset-slice-netlist --slice-netlist $(SLICE_NETLIST) || failed=1; \
+	exit $$failed
+
+check-reset-bad:
+	rm -rf $(OWN)/reset-bad && mkdir -p $(OWN)/reset-bad && cp -r rtl $(OWN)/reset-bad/rtl
+	patch -s -d $(OWN)/reset-bad -p1 < tests/cases/reset_chit_valid_unreset.patch
+	@if signoff/check_reset.sh $(OWN)/reset-bad --rtl $(OWN)/reset-bad/rtl; then \
+	  echo "The reset check passed chit_valid without its reset"; exit 1; fi
+	@grep -q "^UNKNOWN chit_valid in" $(OWN)/reset-bad/reset_xcheck.log \
+	  || { echo "The reset check failed, but not on chit_valid"; exit 1; }
+	@echo "The reset check refused chit_valid without its reset, as it must"
+
+# SLVT share of each level's last netlist
+check-vt:
+	@mkdir -p $(OWN)
+	@failed=0; \
+	python3 signoff/check_vt.py hau_slice $(call last_netlist,hau_slice) --report $(OWN)/vt-hau_slice.txt || failed=1; \
+	python3 signoff/check_vt.py hau_top $(call last_netlist,hau_top) --report $(OWN)/vt-hau_top.txt || failed=1; \
+	exit $$failed
+
+check-vt-bad:
+	@mkdir -p $(OWN)
+	@if python3 signoff/check_vt.py hau_slice tests/cases/vt_slvt_over_limit.v --report $(OWN)/vt-bad.txt; then \
+	  echo "The Vt check passed a netlist with 30% SLVT cells"; exit 1; fi
+	@grep -q "SLVT share 30.00% is over 28%" $(OWN)/vt-bad.txt \
+	  || { echo "The Vt check failed, but not on the SLVT share"; exit 1; }
+	@echo "The Vt check refused 30% SLVT cells, as it must"
+
+# Scan shift through every chain of the routed netlists
+check-scan:
+	@failed=0; \
+	$(MAKE) --no-print-directory check-scan-slice || failed=1; \
+	$(MAKE) --no-print-directory check-scan-top || failed=1; \
+	exit $$failed
+
+check-scan-slice:
+	python3 signoff/check_scan.py hau_slice $(SLICE_NETLIST) --out $(OWN)/scan-hau_slice
+
+check-scan-top:
+	python3 signoff/check_scan.py hau_top $(TOP_NETLIST) --submodule $(SLICE_NETLIST) --out $(OWN)/scan-hau_top
+
+check-scan-bad:
+	@mkdir -p $(OWN)/scan-bad-cut $(OWN)/scan-bad-enable
+	python3 tests/cases/scan_break_chain.py $(SLICE_NETLIST) $(OWN)/scan-bad-cut/input.v cut
+	@if python3 signoff/check_scan.py hau_slice $(OWN)/scan-bad-cut/input.v --out $(OWN)/scan-bad-cut; then \
+	  echo "The scan check passed a cut chain"; exit 1; fi
+	@grep -q "chain [0-9]* is cut after" $(OWN)/scan-bad-cut/scan.txt \
+	  || { echo "The scan check failed, but not on the cut link"; exit 1; }
+	python3 tests/cases/scan_break_chain.py $(SLICE_NETLIST) $(OWN)/scan-bad-enable/input.v enable
+	@if python3 signoff/check_scan.py hau_slice $(OWN)/scan-bad-enable/input.v --out $(OWN)/scan-bad-enable; then \
+	  echo "The scan check passed a flop that does not shift"; exit 1; fi
+	@grep -q "chain [0-9]*: [0-9]* of [0-9]* bits wrong" $(OWN)/scan-bad-enable/scan.txt \
+	  || { echo "The scan check failed, but not in the shift"; exit 1; }
+	@echo "The scan check refused the cut link and the flop that does not shift, as it must"

@@ -63,7 +63,7 @@ ASAP7 platform, Verilator and KLayout.
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make place-slice place-top` | floorplan, power grid, scan and global placement |
 | `make check-floorplan` | holds the placed levels to their floorplan and scan targets |
-| `make eqcheck-slice` | proves the slice's placed netlist equal to its RTL |
+| `make equivalence-slice` | proves the slice's placed netlist equal to its RTL |
 | `make early` | the sign-off command's early check of constraints and taps at both levels |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | every level from a clean checkout and the full sign-off (outside CI) |
