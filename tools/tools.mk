@@ -31,6 +31,7 @@ $(BUILD)/hau_top/synth/synth.v: $(BUILD)/hau_top/synth/inputs.sha256
 # resolved build folder with its inputs in in/.
 SLICE_EQ_NETLIST = $(firstword $(wildcard $(BUILD)/hau_slice/place/placed.v) $(BUILD)/hau_slice/synth/synth.v)
 SLICE_EQ_DIR = $(shell readlink -f $(BUILD))/hau_slice/eqcheck
+SLICE_EQUIVALENCE = $(BUILD)/hau_slice/eqcheck/passed
 EQ_LIBERTY = $(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS) $(REGFILE_LIBS)))
 
 $(BUILD)/hau_slice/eqcheck/inputs.sha256: FORCE
