@@ -67,7 +67,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hau_slice/cts.tcl
 export SLICE_TIMING_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
+
+# Repair aims 30% under the slew limit. Hold buffers on the register files' lane-mask nets, 16
+# pins each, timed near 300 ps on estimated wires and 615 ps once routed.
+export SLEW_MARGIN = 30
 
 # Routing, in detail only once the global routes time within 25 ps of the clock. The seed is the
 # first that reached the east pins of the low record file without a via beside its supply strap.

@@ -59,6 +59,10 @@ estimate_parasitics -placement
 repair_design_helper
 
 repair_timing_helper
+
+# Hold buffers land on the register files' mask and address pins, whose loads they were not
+# sized for, so slew and load are repaired once more after them.
+repair_design_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
