@@ -287,6 +287,8 @@ module hau_tb;
   logic [7:0] batch_shader = '0;
   int         batch_beats = 0;
   bit         expect_single_beat_batches = 1'b0;
+  logic [7:0] last_batch_shader = '0;
+  int         last_batch_beats = 0;
 
   // Outputs held for ready
   bit           held_opreq = 1'b0;
@@ -655,6 +657,8 @@ module hau_tb;
     if (ahit_last) begin
       seen_batches++;
       total_batches++;
+      last_batch_shader = batch_shader;
+      last_batch_beats = batch_beats;
       if (batch_beats == BIN_ENTRIES) begin
         full_batches++;
       end
@@ -1647,6 +1651,141 @@ module hau_tb;
     end
   endtask
 
+  // With every return held, 33 new keys give exactly 32 requests, and the last lookup waits for a
+  // free tag. A tag that was never freed, or freed twice, shows here.
+  task automatic check_tag_capacity(string what);
+    logic [17:0] rays [33];
+    logic [39:0] keys [33];
+    longint      requests_before;
+    longint      since;
+
+    requests_before = seen_requests;
+    for (int index = 0; index < 33; index++) begin
+      claim_context(index % 4, 2 + index / 4, rays[index]);
+      keys[index] = directed_key('h90);
+      held_keys[keys[index]] = 1'b1;
+      inject_beat(index % 2, candidate(rays[index], distance_value(index), keys[index], STATE_OPAQUE, 1'b1), 1'b0);
+    end
+    since = cycle;
+    while (seen_requests - requests_before < 32 && cycle < since + 400) begin
+      tick(1);
+    end
+    tick(60);
+    if (seen_requests - requests_before != 32) begin
+      fail($sformatf("%s: 33 keys with their returns held gave %0d requests, expected 32 (one per tag)",
+                     what, seen_requests - requests_before));
+    end
+    for (int index = 0; index < 33; index++) begin
+      held_keys.delete(keys[index]);
+    end
+    wait_injected();
+    for (int index = 0; index < 33; index++) begin
+      wait_result(rays[index]);
+    end
+    if (seen_requests - requests_before != 33) begin
+      fail($sformatf("%s: %0d requests for 33 keys once the returns were released", what,
+                     seen_requests - requests_before));
+    end
+  endtask
+
+  // One ray of unknown candidates of one shader, each an any-hit
+  task automatic send_anyhits(logic [7:0] shader, int count, int slice, int context_index);
+    logic [17:0] ray;
+    logic [39:0] key;
+
+    claim_context(slice, context_index, ray);
+    key = directed_key(int'(shader));
+    for (int index = 0; index < count; index++) begin
+      if (index % 4 == 3) begin
+        key = directed_key(int'(shader));
+      end
+      inject_beat(index % 2, candidate(ray, 32'h4000_0000 - 32'(index) * 32'h40, key, STATE_UNKNOWN_OPAQUE,
+                                       index == count - 1), 1'b0);
+    end
+    wait_injected();
+    wait_result(ray);
+    tick(20);
+  endtask
+
+  // Eight open bins and a ninth shader, with the timeout far away, so only the oldest bin may
+  // close and it must close at once. The shaders opened before the oldest are filled to 32 and
+  // leave first, which moves the oldest to another bin in each round when free bins are taken
+  // lowest first.
+  task automatic scenario_ninth_shader(int oldest);
+    longint batches;
+    longint since;
+
+    batches = seen_batches;
+    for (int index = 0; index <= oldest; index++) begin
+      send_anyhits(8'('h60 + index), 1, index % 4, 17 + index / 4);
+    end
+    for (int index = 0; index < oldest; index++) begin
+      send_anyhits(8'('h60 + index), BIN_ENTRIES - 1, index % 4, 19 + index / 4);
+    end
+    since = cycle;
+    while (seen_batches < batches + oldest && cycle < since + 500) begin
+      tick(1);
+    end
+    if (seen_batches != batches + oldest || (oldest > 0 && last_batch_beats != BIN_ENTRIES)) begin
+      fail($sformatf("ninth shader, oldest bin %0d: %0d batches while the bins below it filled, expected %0d full ones",
+                     oldest, seen_batches - batches, oldest));
+    end
+    for (int index = 0; index < 7; index++) begin
+      send_anyhits(8'('h70 + index), 1, index % 4, 17 + index / 4);
+    end
+    batches = seen_batches;
+    send_anyhits(8'h7F, 1, 3, 21);
+    since = cycle;
+    while (seen_batches == batches && cycle < since + 300) begin
+      tick(1);
+    end
+    if (seen_batches == batches) begin
+      fail($sformatf("ninth shader, oldest bin %0d: no batch within 300 cycles", oldest));
+    end else if (last_batch_shader != 8'('h60 + oldest) || last_batch_beats != 1) begin
+      fail($sformatf("ninth shader, oldest bin %0d: first batch has shader %02h and %0d beats, expected the oldest, %02h with 1",
+                     oldest, last_batch_shader, last_batch_beats, 8'('h60 + oldest)));
+    end
+
+    // coalescing off closes the other seven
+    set_control(3'b011);
+    tick(40);
+    set_control(3'b111);
+    wait_quiet(2000, "ninth shader");
+  endtask
+
+  // Retirement is round robin among rays with a ready head slot, so a ray with one ready slot
+  // retires before the second of eight ready slots of the ray in context 0, and its result leaves
+  // first. A bare end in the top context retires just before, so the turn starts at context 0.
+  task automatic scenario_retire_turns(int slice, int context_index);
+    logic [17:0] previous;
+    logic [17:0] busy;
+    logic [17:0] single;
+    logic [39:0] key;
+
+    claim_context(slice, RAYS_PER_SLICE - 1, previous);
+    inject_beat(0, bare_end(previous), 1'b0);
+    wait_injected();
+    wait_result(previous);
+    key = directed_key('hA0);
+    held_keys[key] = 1'b1;
+    claim_context(slice, 0, busy);
+    claim_context(slice, context_index, single);
+    inject_beat(1, candidate(single, distance_value(1), key, STATE_OPAQUE, 1'b1), 1'b0);
+    wait_injected();
+    for (int index = 0; index < 8; index++) begin
+      inject_beat(index % 2, candidate(busy, distance_value(100 - index), key, STATE_OPAQUE, index == 7), 1'b0);
+    end
+    wait_injected();
+    tick(20);
+    held_keys.delete(key);
+    wait_result(single);
+    wait_result(busy);
+    if (result_cycle[int'(single[6:0])] > result_cycle[int'(busy[6:0])]) begin
+      fail($sformatf("slice %0d: ray of context %0d with one ready slot waited behind eight slots of context 0",
+                     slice, context_index));
+    end
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // Runs
   //--------------------------------------------------------------------------------------------
@@ -1803,7 +1942,7 @@ module hau_tb;
     int          together;
     int          stale_count;
 
-    cycle_limit = 22000;
+    cycle_limit = 25000;
     start_run();
     stream_defaults();
 
@@ -2005,6 +2144,11 @@ module hau_tb;
     held_keys.delete(key);
     drain(2000, "AXI reset with duplicate keys");
     check_counters("AXI reset with duplicate keys");
+
+    case_begin("every tag free again after the merger cases");
+    stream_defaults();
+    check_tag_capacity("merger cases");
+    settle_and_check("tag capacity");
   endtask
 
   // A live ray held open by a return that the bench keeps back, so that beats sent to its
@@ -2055,7 +2199,7 @@ module hau_tb;
     int          split;
     longint      since;
 
-    cycle_limit = 16000;
+    cycle_limit = 40000;
     start_run();
     stream_defaults();
 
@@ -2214,8 +2358,25 @@ module hau_tb;
     tick(100);
     scenario_intruders(1, PORT_CONTEXTS - 1, 1'b1);
     scenario_intruders(2, RAYS_PER_SLICE - 1, 1'b0);
+    for (int round = 0; round < 3; round++) begin
+      scenario_intruders(3, PORT_CONTEXTS - 1, 1'(round));
+      scenario_intruders(3, RAYS_PER_SLICE - 1, 1'(round + 1));
+    end
     drain(3000, "slice cases");
     check_counters("slice cases");
+
+    case_begin("round-robin retirement between a ray with one ready slot and one with eight");
+    stream_defaults();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int context_index = 1; context_index < RAYS_PER_SLICE; context_index++) begin
+        scenario_retire_turns(slice, context_index);
+      end
+    end
+    settle_and_check("retirement turns");
+
+    case_begin("every tag free again after the slice cases");
+    check_tag_capacity("slice cases");
+    settle_and_check("tag capacity");
   endtask
 
   task automatic run_anyhit();
@@ -2228,7 +2389,7 @@ module hau_tb;
     int          timeout;
     int          effective;
 
-    cycle_limit = 20000;
+    cycle_limit = 40000;
     start_run();
     stream_defaults();
 
@@ -2267,6 +2428,14 @@ module hau_tb;
       note($sformatf("first batch %0d cycles after the ninth shader", cycle - since));
     end
     drain(2000, "ninth shader");
+
+    case_begin("ninth shader with the oldest open bin at each bin position");
+    set_timeout(16'hFFFF);
+    for (int oldest = 0; oldest < 8; oldest++) begin
+      scenario_ninth_shader(oldest);
+    end
+    set_timeout(600);
+    drain(2000, "oldest bin");
 
     case_begin("case 3: result leaves while its any-hits wait in a bin");
     set_timeout(500);
@@ -2520,7 +2689,7 @@ module hau_tb;
     int          status;
     logic [2:0]  value;
 
-    cycle_limit = 20000;
+    cycle_limit = 30000;
     case_begin("both resets at their minimum length from the start state");
     start_run(8, 4);
     stream_defaults();
@@ -2649,6 +2818,62 @@ module hau_tb;
     wait_injected();
     drain(2000, "intake disabled over a core reset");
     check_counters("intake disabled over a core reset");
+
+    case_begin("core reset with every slot in use, then three-beat rays on every context");
+    scenario_reset_full_slots();
+    check_tag_capacity("core reset with every slot in use");
+    settle_and_check("tag capacity");
+  endtask
+
+  // Every context holds eight candidates whose returns are held, so every slot is in use when
+  // the core reset acts. Rays of three candidates then leave each head at the fourth slot, a slot
+  // that was in use before the reset and is not written again, while blocks of every tag go out.
+  task automatic scenario_reset_full_slots();
+    logic [17:0] rays [CONTEXTS];
+    logic [39:0] held [8];
+    logic [39:0] keys [3][RAYS_PER_SLICE];
+
+    stream_defaults();
+    for (int index = 0; index < 8; index++) begin
+      held[index] = directed_key('hB0 + index);
+      held_keys[held[index]] = 1'b1;
+    end
+    for (int context_index = 0; context_index < RAYS_PER_SLICE; context_index++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        claim_context(slice, context_index, rays[context_index * 4 + slice]);
+      end
+    end
+    for (int index = 0; index < 8; index++) begin
+      for (int slot = 0; slot < RAYS_PER_SLICE * 4; slot++) begin
+        inject_beat(slot % 2, candidate(rays[slot], distance_value(50 - index), held[index], pick_state(),
+                                        index == 7), 1'b0);
+      end
+    end
+    wait_injected(4000);
+    tick(40);
+    core_reset(8);
+
+    return_latency_min = 20;
+    return_latency_max = 40;
+    for (int round = 0; round < 2; round++) begin
+      for (int context_index = 0; context_index < RAYS_PER_SLICE; context_index++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          claim_context(slice, context_index, rays[context_index * 4 + slice]);
+        end
+      end
+      for (int index = 0; index < 3; index++) begin
+        for (int context_index = 0; context_index < RAYS_PER_SLICE; context_index++) begin
+          keys[index][context_index] = directed_key('hC0 + index);
+          for (int slice = 0; slice < SLICES; slice++) begin
+            inject_beat(slice % 2, candidate(rays[context_index * 4 + slice], distance_value(20 - index),
+                                             keys[index][context_index], pick_state(), index == 2), 1'b0);
+          end
+        end
+      end
+      wait_injected(4000);
+      settle_and_check($sformatf("three-beat rays, round %0d", round));
+    end
+    stream_defaults();
   endtask
 
 
@@ -2666,7 +2891,7 @@ module hau_tb;
     longint      stray_before;
     int          found;
 
-    cycle_limit = 12000;
+    cycle_limit = 15000;
     start_run();
     stream_defaults();
 
@@ -2803,12 +3028,17 @@ module hau_tb;
     wait_result(other);
     drain(2000, "F5");
     check_counters("F5");
+
+    case_begin("every tag free again after the model cases");
+    stream_defaults();
+    check_tag_capacity("model cases");
+    settle_and_check("tag capacity");
   endtask
 
   task automatic run_random();
     logic [2:0] control;
 
-    cycle_limit = 16000;
+    cycle_limit = 20000;
     start_run();
     for (int phase = 0; phase < 5; phase++) begin
       case_begin($sformatf("random phase %0d", phase));
@@ -2873,6 +3103,12 @@ module hau_tb;
       drain(5000, "random phase");
       check_counters("random phase");
     end
+
+    case_begin("every tag free again after the random phases");
+    stream_defaults();
+    set_control(3'b111);
+    check_tag_capacity("random phases");
+    settle_and_check("tag capacity");
   endtask
 
 endmodule
