@@ -103,26 +103,18 @@ module hau_coalescer
     launch_pending = (bin_free | bin_open) != 8'hFF;
   end
 
-  // Free bins, lowest two
+  // Lowest free bin. Only one bin opens in a cycle: a second any-hit that needs a new bin is
+  // taken only beside a first one that wrote an odd position, so into an open bin.
   logic [2:0] first_free;
-  logic [2:0] second_free;
   logic       any_free;
-  logic       two_free;
 
   always_comb begin
     first_free = '0;
-    second_free = '0;
     any_free = 1'b0;
-    two_free = 1'b0;
-    for (int bin = 0; bin < 8; bin++) begin
+    for (int bin = 7; bin >= 0; bin--) begin
       if (bin_free[bin]) begin
-        if (!any_free) begin
-          first_free = 3'(bin);
-          any_free = 1'b1;
-        end else if (!two_free) begin
-          second_free = 3'(bin);
-          two_free = 1'b1;
-        end
+        first_free = 3'(bin);
+        any_free = 1'b1;
       end
     end
   end
@@ -245,9 +237,9 @@ module hau_coalescer
         take_second = second_position[0] != first_position[0];
       end else begin
         allocate_second = 1'b1;
-        second_bin = allocate_first ? second_free : first_free;
+        second_bin = first_free;
         second_position = '0;
-        take_second = first_position[0] && (allocate_first ? two_free : any_free);
+        take_second = first_position[0] && any_free;
       end
     end
   end
