@@ -20,3 +20,4 @@ Records
    2026-12-23-first-synthesis
    2026-12-23-slice-placement
    2026-12-23-top-placement
+   2026-12-24-slice-route
