@@ -14,10 +14,7 @@ clocks. Area is the standard-cell area without macros. A dash means the stage wa
 Records
 =======
 
-.. toctree::
-   :maxdepth: 1
-
-   2026-12-23-first-synthesis
-   2026-12-23-slice-placement
-   2026-12-23-top-placement
-   2026-12-24-slice-route
+- `First synthesis of both levels <2026-12-23-first-synthesis.rst>`_
+- `Slice global placement <2026-12-23-slice-placement.rst>`_
+- `Top global placement <2026-12-23-top-placement.rst>`_
+- `Slice clock tree, routing and sign-off <2026-12-24-slice-route.rst>`_
