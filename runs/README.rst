@@ -18,3 +18,4 @@ Records
 - `Slice global placement <2026-12-23-slice-placement.rst>`_
 - `Top global placement <2026-12-23-top-placement.rst>`_
 - `Slice clock tree, routing and sign-off <2026-12-24-slice-route.rst>`_
+- `Top row channel: routing overflow <2026-12-24-top-channel.rst>`_

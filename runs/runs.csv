@@ -7,3 +7,4 @@ place-2,hau_slice,eb0148f,global placement,+27.5,0,-,-,-,"29,682","7,117"
 place-3,hau_top,3272be2 with the slice views of place-2,global placement and trial global route,-42.9,-42.9,-,"27,170",-,"31,482",-
 route-1,hau_slice,"5d574fa, hold margin 25 ps",GDS,+16.3,0,+17.8 (fast),20,-,"29,678",-
 route-2,hau_slice,"c4765ee, hold margin 15 ps, slew margin 30%",GDS and full sign-off,+24.6 (sign-off),0,+12.8 (sign-off),20,8,"29,678","6,607"
+top-route-trial,hau_top,"015a08c, new grid",global route and trial clock trunk,-35.4,-73.9,-,32,-,"31,482",-

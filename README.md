@@ -16,35 +16,41 @@ empty east strip that the late change gives away.
 
 ## Status
 
-The design is **not signed off**. No level has a routed database yet, so no full sign-off has run.
-The RTL is not frozen. Figures below are from commit 015a08c and the runs named in
-[runs/](runs/README.rst); every one of them rests on the register files' typical-only timing views
-with a 10% derate, so timing figures are estimates until sign-off extracts the final layout.
+The design is **not signed off**. The slice is routed to GDS, and its full sign-off passed every
+check but routing, which fails on eight M4 spacing markers at two pins of one register file. The
+top is placed, with its clock trunk built, but not routed. The RTL is not frozen. Figures below
+are from the commits and runs named in [runs/](runs/README.rst) (slice sign-off at c4765ee, top
+placement at 015a08c). Timing and power that touch the register files rest on their typical-only
+views with a 10% derate, so they are estimates.
 
 Closed so far: the specification and review table, two protocol models (`make model`), the
-full-size RTL, a self-checking testbench that passes in the simulator and in Verilator, constraints
-for both modes at both levels, synthesis, and both levels placed on their designed floorplans
-within 5% of the period. Open: everything from the clock tree on, the top's routability (R8), the
-cell-count estimate, and the items listed in `signoff/pending` and `tb/pending`.
+full-size RTL, a self-checking testbench that passes in the simulator and in Verilator (with
+coverage at 99.3% of lines and 98.9% of branches in the slice), constraints for both modes at both
+levels, synthesis, both levels placed within 5% of the period, and the slice's layout through
+sign-off but for routing. Open items stand in [signoff/pending](signoff/pending): the slice's
+routing markers, the top's layout and sign-off, and the scan shift through the top's chains. The
+cell count lies 31% over its estimate at the lowest legal `RAYS_PER_SLICE`.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS | slice placed +27.5 ps, top placed -42.9 ps (ideal clocks, scan, OCV, uncertainty in) | place-2, place-3 |
-| placed timing within 5% of the period | -62 ps | met at both levels | place-2, place-3 |
+| core clock, slice | 800 MHz at SS | setup +24.6 ps, hold +12.8 ps (FF), both modes, all corners | slice sign-off (route-2) |
+| core clock, top | 800 MHz at SS | placed -35.4 ps with ideal clocks; not routed | top-route-trial |
+| placed timing within 5% of the period | -62 ps | slice +27.5 ps, top -42.9 ps | place-2, place-3 |
 | AXI clock | 400 MHz, divide by two | generated clock in the SDC; not yet timed on a layout | - |
-| scan shift | 100 MHz | shift-mode SDC written; not yet timed | - |
-| uncertainty | 40 ps setup, 8 ps hold | in the SDC | - |
+| scan shift | 100 MHz | slice shift mode +2,650 ps setup, +12.8 ps hold | slice sign-off |
+| uncertainty | 40 ps setup, 8 ps hold | in the SDC, passed the sign-off SDC check | slice sign-off |
 | port budgets | 500/625/550/500/1,125 ps | in the SDC; the early check passes at both levels | early |
-| clock insertion | 595 ps (clk_core), 715 ps (clk_axi) | trunk trial 416-465 ps top registers, 507-596 ps clk_axi; not final | top-route trial |
-| skew across slices and top | 100 ps | not measured (slice views without a tree) | - |
-| SLVT share | at most 28% at each level | slice 1.3%, top 2.6% (synthesis) | synth-2, synth-3 |
-| slice utilization and aspect | 52%, 1.5:1 | 51%, 147.3 x 98.3 um | place-2 |
-| slice routing | M1-M5 | not routed yet | - |
-| top routing, channels | M1-M7, channels at most 12 um | channels 11.9 and 4.3 um; global-route overflow 32 tracks (was 27,170) | place-3, top-route trial |
-| static IR drop | 3% per rail (1% slice, 2% top) | not run | - |
-| scan chains | six per slice, four in the top | stitched by placement: 6 x 1,801-1,802 flops per slice, 4 in the top | place-2, place-3 |
+| clock insertion | 595 ps (clk_core), 715 ps (clk_axi) | slice 209 ps inside its pin; top trunk trial 416-465 ps to top registers, 507-596 ps clk_axi | slice sign-off, top-route-trial |
+| skew across slices and top | 100 ps | slice 16 ps inside; across levels not measured yet | slice sign-off |
+| SLVT share | at most 28% at each level | slice 0.04%, top 0.32% of logic cells | `make check-vt` |
+| slice utilization and aspect | 52%, 1.5:1 | 54% routed (51% placed), 147.3 x 98.3 um | slice sign-off |
+| slice routing | M1-M5 | M1-M5, 8 spacing markers left | slice sign-off |
+| top routing, channels | M1-M7, channels at most 12 um | channels 11.9 and 4.3 um; global-route overflow 32 tracks (was 27,170) | place-3, top-route-trial |
+| static IR drop | 1% in a slice, 2% in the top | slice 0.91% (6.4 mV); top not run | slice sign-off |
+| scan chains | six per slice, four in the top | 6 chains of 1,801-1,802 flops per slice shift clean; 28 chains shift clean in the placed top | `make check-scan` |
+| control outputs known after reset | no unknown | none, on the RTL and with the routed slice | `make check-reset` |
 | throughput | at least 1,950 candidates per 1,000 cycles | 1,994 | bench `+test=workload` |
 | one retirement a cycle per slice | 1,000 per 1,000 cycles | 1,000 | bench `+test=burst` |
 | cell count | about 115,000 (estimate) | 150,210 at 24 rays a slice (4 x 29,682 + 31,482) | synth-2, synth-3 |
@@ -64,6 +70,8 @@ ASAP7 platform, Verilator and KLayout.
 | `make place-slice place-top` | floorplan, power grid, scan and global placement |
 | `make check-floorplan` | holds the placed levels to their floorplan and scan targets |
 | `make equivalence-slice` | proves the slice's placed netlist equal to its RTL |
+| `make check-own` | the project's own checks: four-state reset, SLVT share, scan shift |
+| `make final-slice views-slice` | the slice through routing and GDS, and its views for the top |
 | `make early` | the sign-off command's early check of constraints and taps at both levels |
 | `make model` | the two protocol models (outside CI) |
 | `make signoff` | every level from a clean checkout and the full sign-off (outside CI) |
