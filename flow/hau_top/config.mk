@@ -5,12 +5,13 @@ export DESIGN_NAME = hau_top
 export DESIGN_NICKNAME = hau_top
 export FLOW_SCRIPTS = $(abspath $(dir $(DESIGN_CONFIG))..)
 SLICE_VIEWS = $(abspath $(FLOW_SCRIPTS)/../build/hau_slice/views)
+SLICE_LAYOUT = $(abspath $(FLOW_SCRIPTS)/../build/hau_slice/final/final.gds)
 
 # Netlist and constraints
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(SYNTH_DIR)/synth.sdc
 
-# Libraries, with the placed slice's views at each corner
+# Libraries, with the routed slice's views at each corner
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -19,6 +20,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/hau_slice_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/hau_slice_ff.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/hau_slice_tt.lib
+export ADDITIONAL_GDS = $(SLICE_LAYOUT)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # DFFHQx4 has no scan twin, and repair must not add SLVT cells to the share that synthesis set.
@@ -30,6 +32,7 @@ export TARGET_ASPECT = 2.0
 export WEST_FRACTION = 0.7
 export EAST_KEEPOUT_FRACTION = 0.1
 export ROW_CHANNEL_UM = 11.88
+export SOUTH_STRIP_UM = 2.16
 export COLUMN_CHANNEL_UM = 4.344
 export EAST_UTILIZATION = 50
 export PLACEMENT_GROWTH = 1.06
@@ -70,3 +73,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# Final database
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/hau_top/final.tcl

@@ -98,7 +98,27 @@ foreach stage $trunk {
 }
 
 # Slice branches: one driver beside each slice's clock pin, fed from the centre of the group
+# through a chain of six buffers of their own. The chain delays the slices by about 110 ps at the
+# slow corner, which puts their registers (pin and the view's insertion of about 215 ps) among the
+# top's. The top's tree read 415 to 430 ps on the placement's wire estimate, 460 to 540 ps on the
+# global routes, whose long wires in the row channel the tree builder does not foresee, and 410 to
+# 470 ps once extracted.
 set centre_net $net_after(clk_centre_buffer)
+set chain { clk_slice_delay_0 clk_slice_delay_1 clk_slice_delay_2 clk_slice_delay_3 clk_slice_delay_4 \
+  clk_slice_buffer }
+set level 0
+foreach name $chain {
+  set master [expr { $name eq "clk_slice_buffer" ? $branch_master : $trunk_master }]
+  set inst [place_cell $block $master $name $centre_x \
+    [expr { $channel_middle + $row_height / 2 + $level * $row_height }]]
+  [$inst findITerm A] connect $centre_net
+  set centre_net [odb::dbNet_create $block ${name}_out]
+  $centre_net setSigType CLOCK
+  [$inst findITerm Y] connect $centre_net
+  lappend trunk_cells $inst
+  incr level
+}
+
 foreach iterm $slice_pins {
   set slice [$iterm getInst]
   lassign [$iterm getAvgXY] found x y

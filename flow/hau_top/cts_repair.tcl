@@ -6,16 +6,25 @@ read_sdc $::env(TOP_TIMING_SDC)
 # The scan enable is left free for the rest of the flow, so that hold repair also covers the
 # shift paths. Its setup is relaxed to about the 3 ns that the shift mode gives it, or repair would
 # buffer its whole tree for a functional cycle in which it never switches. The cycles count on the
-# capturing clock, so the AXI registers get their own pair: a hold shift of two clk_axi cycles
-# asked for 2.2 ns of hold buffers on their scan enables.
+# capturing clock, so the AXI registers get their own.
 unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks clk_core]
-set_multicycle_path -hold 2 -from [get_ports scan_en] -to [get_clocks clk_core]
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk_axi]
-set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks clk_axi]
+
+# The enable's own hold is not repaired. It changes only between shift and capture, away from
+# the clock edges, and both modes hold it constant. Repaired against the whole tree latency, it
+# took about 500 more hold buffers, its paths grew to 4 ns, and it still missed hold by 130 ps.
+set_false_path -hold -from [get_ports scan_en]
+
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# The shift mode times every input against the mean arrival of the whole clock, and the AXI
+# registers lie about 100 ps behind it, past the divider's gate. Their inputs get that hold check
+# here as well, or sign-off finds them 35 ps short in the shift mode alone.
+set register_inputs [get_ports -filter "direction == input" s_axi_*]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $register_inputs
 
 # Latency of the trunk's branches before repair
 proc report_branches { } {

@@ -41,13 +41,20 @@ if { $pin_x eq "" } {
   utl::error FLW 773 "The slice view has no signal pins."
 }
 
-# Group placement: the row channel in the middle of the core, rows of the channels on the row grid
+# Group placement: rows of the channels on the row grid, and the group as high as the south strip
+# allows. The strip keeps rows below the slices' row halo for the clock trunk, and what height is
+# left over goes to the north strip, which nothing needs.
 set row_pair [expr { round(0.54 * $dbu) }]
 set row_channel [expr { round($::env(ROW_CHANNEL_UM) * $dbu) }]
 set column_channel [expr { round($::env(COLUMN_CHANNEL_UM) * $dbu) }]
+set south_strip [expr { round($::env(SOUTH_STRIP_UM) * $dbu) }]
 set group_height [expr { 2 * $slice_height + $row_channel }]
 set spare [expr { [$core dy] - $group_height }]
-set bottom [expr { [$core yMin] + ($spare / 2 / $row_pair) * $row_pair }]
+if { $spare < $south_strip } {
+  utl::error FLW 774 [format "The core is %.3f um short of the slice group and its south strip." \
+    [expr { ($south_strip - $spare) / $um }]]
+}
+set bottom [expr { [$core yMin] + ($south_strip / $row_pair) * $row_pair }]
 set top_row [expr { $bottom + $slice_height + $row_channel }]
 set west [on_track [$core xMin] $pin_x $slice_width 0]
 set east [on_track [expr { $west + $slice_width + $column_channel }] $pin_x $slice_width 1]
@@ -130,6 +137,8 @@ keep_out $block $strip_left [$core yMin] [$core xMax] [$core yMax]
 # free for the any-hit launch towards the east pins.
 set track [expr { round(0.048 * $dbu) }]
 set pin_halo [expr { round($::env(MACRO_PIN_HALO_UM) * $dbu) }]
+set pin_column [expr { round(0.1 * $dbu) }]
+set m5 [[[ord::get_db] getTech] findLayer M5]
 set regfile_height [[[instance_of $block {u_coalescer.g_pair[0].u_low.u_macro}] getMaster] getHeight]
 set north_bottom [expr { (([$core yMax] - 2 * $regfile_height) / $track) * $track }]
 set south_bottom [expr { (([$core yMin] + $track - 1) / $track) * $track }]
@@ -147,11 +156,12 @@ foreach entry $regfiles {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 
-  # Soft blockage in front of the pins keeps the placer from packing cells where the pins escape
+  # No M5 over the pins, so every pin is left westwards on M4. A via in a pin has an M4 end that
+  # reaches 60 nm into the file, onto its supply rails, which the router took for nets that run
+  # east over the file. No cells stand in front of the pins either, to keep M4 free there.
   set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block [expr { [$box xMin] - $pin_halo }] [$box yMin] \
-    [$box xMin] [$box yMax]]
-  $blockage setSoft
+  keep_out $block [expr { [$box xMin] - $pin_halo }] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr { [$box xMin] + $pin_column }] [$box yMax]
 }
 
 foreach inst [$block getInsts] {
