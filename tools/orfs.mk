@@ -23,7 +23,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(call layout_home,$(1))/objects \
   REPORTS_DIR=$(call layout_home,$(1))/reports \
   RESULTS_DIR=$(call layout_results,$(1)) \
+  $(if $(filter hau_top,$(1)),POST_TAPCELL_TCL=$(abspath $(TOP_REPAIR_HOOK))) \
   -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
+
+# The top's repairs go without crosstalk cures from the rows on
+TOP_REPAIR_HOOK = tools/hooks/hau_top_repair.tcl
 
 # Stages redone when their scripts change, by the database that each one writes
 stage_scripts_1_synth = flow/$(1)/config.mk
@@ -31,7 +35,7 @@ stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/sc
   $(if $(filter hau_top,$(1)),$(SLICE_VIEWS)/hau_slice.lef $(SLICE_VIEWS)/hau_slice_ss.lib $(SLICE_VIEWS)/hau_slice_ff.lib \
     flow/hau_top/fastroute.tcl)
 stage_scripts_2_2_floorplan_macro = flow/$(1)/macros.tcl
-stage_scripts_2_3_floorplan_tapcell = flow/taps.tcl
+stage_scripts_2_3_floorplan_tapcell = flow/taps.tcl $(if $(filter hau_top,$(1)),$(TOP_REPAIR_HOOK))
 stage_scripts_2_4_floorplan_pdn = flow/$(1)/pdn.tcl flow/check_supply.tcl
 stage_scripts_3_3_place_gp = flow/scan_stitch.tcl
 LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp
@@ -146,7 +150,7 @@ final-slice: route-slice
 	fi
 	@cat $(SLICE_FINAL)/timing.txt
 
-# Top, on the views of the placed slice; new views redo its layout from the floorplan
+# Top, on the views of the routed slice; new views redo its layout from the floorplan
 slice_views_ready = @test -f $(SLICE_VIEWS)/hau_slice.lef || { echo "$(SLICE_VIEWS) has no slice views: run make views-slice first"; exit 1; }
 
 floorplan-top: synth-top
@@ -177,20 +181,28 @@ TOP_RESULTS = $(call layout_results,hau_top)
 TOP_FINAL = $(BUILD)/hau_top/final
 top_route = $(call orfs,hau_top) NUM_CORES=6
 top_hooks_4_1_cts = flow/hau_top/cts.tcl flow/hau_top/cts_repair.tcl
+top_hooks_6_report = flow/hau_top/final.tcl
+
+# Stamp of a stage's hooks; the stage's database, or the log that stands for it, goes when they change
+define top_hooks
+	@cat $(top_hooks_$(1)) | sha256sum > $(BUILD)/hau_top/stamps/$(1).new; \
+	if ! cmp -s $(BUILD)/hau_top/stamps/$(1).new $(BUILD)/hau_top/stamps/$(1); then \
+	  rm -f $(2); mv $(BUILD)/hau_top/stamps/$(1).new $(BUILD)/hau_top/stamps/$(1); \
+	else rm $(BUILD)/hau_top/stamps/$(1).new; fi
+endef
 
 cts-top: place-top
-	@cat $(top_hooks_4_1_cts) | sha256sum > $(BUILD)/hau_top/stamps/4_1_cts.new; \
-	if ! cmp -s $(BUILD)/hau_top/stamps/4_1_cts.new $(BUILD)/hau_top/stamps/4_1_cts; then \
-	  rm -f $(TOP_RESULTS)/4_1_cts.odb; mv $(BUILD)/hau_top/stamps/4_1_cts.new $(BUILD)/hau_top/stamps/4_1_cts; \
-	else rm $(BUILD)/hau_top/stamps/4_1_cts.new; fi
+	$(call top_hooks,4_1_cts,$(TOP_RESULTS)/4_1_cts.odb)
 	$(top_route) $(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc)
 
 route-top: cts-top
 	$(top_route) $(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc)
 
 final-top: route-top
+	$(call top_hooks,6_report,$(BUILD)/hau_top/logs/6_report.log)
 	$(top_route) $(addprefix $(TOP_RESULTS)/,6_final.def 6_final.v 6_final.sdc)
-	@if [ ! -f $(TOP_RESULTS)/6_final.gds -o $(TOP_RESULTS)/6_final.def -nt $(TOP_RESULTS)/6_final.gds ]; then \
+	@if [ ! -f $(TOP_RESULTS)/6_final.gds -o $(TOP_RESULTS)/6_final.def -nt $(TOP_RESULTS)/6_final.gds \
+	    -o $(SLICE_FINAL)/final.gds -nt $(TOP_RESULTS)/6_final.gds ]; then \
 	  $(top_route) do-gds; fi
 	@mkdir -p $(TOP_FINAL)
 	@for kind in def gds v; do \
