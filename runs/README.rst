@@ -19,3 +19,4 @@ Records
 - `Top global placement <2026-12-23-top-placement.rst>`_
 - `Slice clock tree, routing and sign-off <2026-12-24-slice-route.rst>`_
 - `Top row channel: routing overflow <2026-12-24-top-channel.rst>`_
+- `Top routing and first sign-off <2026-12-24-top-route.rst>`_

@@ -16,40 +16,41 @@ empty east strip that the late change gives away.
 
 ## Status
 
-The design is **not signed off**. The slice is routed to GDS, and its full sign-off passed every
-check but routing, which fails on eight M4 spacing markers at two pins of one register file. The
-top is placed, with its clock trunk built, but not routed. The RTL is not frozen. Figures below
-are from the commits and runs named in [runs/](runs/README.rst) (slice sign-off at c4765ee, top
-placement at 015a08c). Timing and power that touch the register files rest on their typical-only
-views with a 10% derate, so they are estimates.
+The design is **not signed off**. Both levels are routed to GDS and have had one full sign-off.
+The slice passed every check but routing, which fails on eight M4 spacing markers at two pins of
+one register file. The top passed 24 checks, routing and functional timing among them, and fails
+on IR drop (4.7% against 2%), DRC at the stacked supply vias over the slices, a 35 ps shift-mode
+hold miss on the AXI inputs, and structure entries that are now added but not yet run. The RTL is
+not frozen. Figures below are from the runs named in [runs/](runs/README.rst): the slice's
+sign-off at c4765ee and the top's on the flow of cc91a01. Timing and power that touch the
+register files rest on their typical-only views with a 10% derate, so they are estimates.
 
 Closed so far: the specification and review table, two protocol models (`make model`), the
-full-size RTL, a self-checking testbench that passes in the simulator and in Verilator (with
-coverage at 99.3% of lines and 98.9% of branches in the slice), constraints for both modes at both
-levels, synthesis, both levels placed within 5% of the period, and the slice's layout through
-sign-off but for routing. Open items stand in [signoff/pending](signoff/pending): the slice's
-routing markers, the top's layout and sign-off, and the scan shift through the top's chains. The
-cell count lies 31% over its estimate at the lowest legal `RAYS_PER_SLICE`.
+full-size RTL, a self-checking testbench that passes in the simulator and in Verilator (coverage
+99.0% of lines and branches at the top), constraints for both modes at both levels, synthesis,
+both levels placed within 5% of the period and routed. Open items stand in
+[signoff/pending](signoff/pending). The cell count lies 31% over its estimate at the lowest legal
+`RAYS_PER_SLICE`. The late change (the narrow outline) has not been started.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, slice | 800 MHz at SS | setup +24.6 ps, hold +12.8 ps (FF), both modes, all corners | slice sign-off (route-2) |
-| core clock, top | 800 MHz at SS | placed -35.4 ps with ideal clocks; not routed | top-route-trial |
+| core clock, top | 800 MHz at SS | setup +61 ps; hold +9.3 ps (FF, func), -35 ps in the shift mode on the AXI inputs | route-top-1 |
 | placed timing within 5% of the period | -62 ps | slice +27.5 ps, top -42.9 ps | place-2, place-3 |
-| AXI clock | 400 MHz, divide by two | generated clock in the SDC; not yet timed on a layout | - |
+| AXI clock | 400 MHz, divide by two | timed on the routed top; hold +13.7 ps at FF | route-top-1 |
 | scan shift | 100 MHz | slice shift mode +2,650 ps setup, +12.8 ps hold | slice sign-off |
 | uncertainty | 40 ps setup, 8 ps hold | in the SDC, passed the sign-off SDC check | slice sign-off |
 | port budgets | 500/625/550/500/1,125 ps | in the SDC; the early check passes at both levels | early |
-| clock insertion | 595 ps (clk_core), 715 ps (clk_axi) | slice 209 ps inside its pin; top trunk trial 416-465 ps to top registers, 507-596 ps clk_axi | slice sign-off, top-route-trial |
-| skew across slices and top | 100 ps | slice 16 ps inside; across levels not measured yet | slice sign-off |
-| SLVT share | at most 28% at each level | slice 0.04%, top 0.32% of logic cells | `make check-vt` |
+| clock insertion | 595 ps (clk_core), 715 ps (clk_axi) | 471 ps (clk_core, slowest register), 529 ps (clk_axi) | route-top-1 |
+| skew across slices and top | 100 ps | 63 ps by the flow's report through the slice views; the top's own registers 120 ps by the sign-off figure; flat timing not run | route-top-1 |
+| SLVT share | at most 28% at each level | slice 0.04%, top 0.32% of logic cells (placed top) | `make check-vt` |
 | slice utilization and aspect | 52%, 1.5:1 | 54% routed (51% placed), 147.3 x 98.3 um | slice sign-off |
 | slice routing | M1-M5 | M1-M5, 8 spacing markers left | slice sign-off |
-| top routing, channels | M1-M7, channels at most 12 um | channels 11.9 and 4.3 um; global-route overflow 32 tracks (was 27,170) | place-3, top-route-trial |
-| static IR drop | 1% in a slice, 2% in the top | slice 0.91% (6.4 mV); top not run | slice sign-off |
-| scan chains | six per slice, four in the top | 6 chains of 1,801-1,802 flops per slice shift clean; 28 chains shift clean in the placed top | `make check-scan` |
+| top routing, channels | M1-M7, channels at most 12 um | routed clean on M1-M7; channels 11.9 and 4.3 um | route-top-1 |
+| static IR drop | 1% in a slice, 2% in the top | slice 0.91% (6.4 mV); top 4.68% (32.8 mV), missed | slice sign-off, route-top-1 |
+| scan chains | six per slice, four in the top | 6 chains per slice shift clean; 28 chains shift clean in the placed top; the routed top's trace stops in chain 0 (open) | `make check-scan` |
 | control outputs known after reset | no unknown | none, on the RTL and with the routed slice | `make check-reset` |
 | throughput | at least 1,950 candidates per 1,000 cycles | 1,994 | bench `+test=workload` |
 | one retirement a cycle per slice | 1,000 per 1,000 cycles | 1,000 | bench `+test=burst` |
