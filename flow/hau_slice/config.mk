@@ -73,8 +73,8 @@ export HOLD_SLACK_MARGIN = 15
 # pins each, timed near 300 ps on estimated wires and 615 ps once routed.
 export SLEW_MARGIN = 30
 
-# Routing, in detail only once the global routes time within 25 ps of the clock. The seed is the
-# first that reached the east pins of the low record file without a via beside its supply strap.
+# Routing, in detail only once the global routes time within 25 ps of the clock, with the seed
+# pinned so that runs repeat.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hau_slice/route.tcl
 export ROUTE_SETUP_FLOOR = -25
 export OR_SEED = 4

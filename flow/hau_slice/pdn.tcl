@@ -6,11 +6,14 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+source $::env(FLOW_SCRIPTS)/hau_slice/grid.tcl
+
 # Rails and straps
 define_pdn_grid -name slice -voltage_domains CORE -pins M5
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid slice -layer M5 -width $::slice_m5_width -spacing $::slice_m5_spacing \
+  -pitch $::slice_m5_pitch -offset $::slice_m5_offset
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 
