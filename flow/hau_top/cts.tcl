@@ -98,14 +98,11 @@ foreach stage $trunk {
 }
 
 # Slice branches: one driver beside each slice's clock pin, fed from the centre of the group
-# through a chain of six buffers of their own. The chain delays the slices by about 110 ps at the
-# slow corner, which puts their registers (pin and the view's insertion of about 215 ps) among the
-# top's. The top's tree read 415 to 430 ps on the placement's wire estimate, 460 to 540 ps on the
-# global routes, whose long wires in the row channel the tree builder does not foresee, and 410 to
-# 470 ps once extracted.
+# through a chain of three buffers of their own. Flat timing of the routed levels put the slices'
+# registers at 505 to 527 ps at the slow corner with a chain of six, and the top's at 435 to 488 ps.
+# Three buffers fewer take about 54 ps off the slices, which centres them on the top's registers.
 set centre_net $net_after(clk_centre_buffer)
-set chain { clk_slice_delay_0 clk_slice_delay_1 clk_slice_delay_2 clk_slice_delay_3 clk_slice_delay_4 \
-  clk_slice_buffer }
+set chain { clk_slice_delay_0 clk_slice_delay_1 clk_slice_buffer }
 set level 0
 foreach name $chain {
   set master [expr { $name eq "clk_slice_buffer" ? $branch_master : $trunk_master }]
