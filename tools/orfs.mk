@@ -138,7 +138,7 @@ final-slice: route-slice
 	@if [ ! -f $(SLICE_RESULTS)/6_final.gds -o $(SLICE_RESULTS)/6_final.def -nt $(SLICE_RESULTS)/6_final.gds ]; then \
 	  $(slice_route) do-gds; fi
 	@mkdir -p $(SLICE_FINAL)
-	@for kind in def gds v; do \
+	@for kind in def gds v spef; do \
 	  cmp -s $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/final.$$kind || cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE_FINAL)/final.$$kind; \
 	done
 	@if [ $(SLICE_FINAL)/final.def -nt $(SLICE_FINAL)/timing.txt ]; then \
@@ -205,7 +205,7 @@ final-top: route-top
 	    -o $(SLICE_FINAL)/final.gds -nt $(TOP_RESULTS)/6_final.gds ]; then \
 	  $(top_route) do-gds; fi
 	@mkdir -p $(TOP_FINAL)
-	@for kind in def gds v; do \
+	@for kind in def gds v spef; do \
 	  cmp -s $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind || cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind; \
 	done
 
@@ -228,3 +228,37 @@ check-floorplan-bad:
 	@grep -q "FAIL pins: bus0_data\[0\] lies on the west edge" $(BUILD)/hau_slice/place/pin_on_west.check \
 	  || { echo "The floorplan check failed, but not on the moved pin"; exit 1; }
 	@echo "The floorplan check refused the moved pin, as it must"
+
+# Flat timing of the top with the four routed slices, one corner and one mode a session. Each
+# session writes its report, which ends in PASS only where every check met its limit.
+.PHONY: check-flat check-flat-bad
+FLAT = $(BUILD)/own/flat
+flat_session = $(call orfs,hau_slice) run RUN_SCRIPT=$(abspath signoff/flat_timing.tcl) \
+  RUN_LOG_NAME_STEM=flat_$(1)-$(2) LOG_DIR=$(abspath $(3)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_TOP_NETLIST=$(abspath $(TOP_FINAL))/final.v FLAT_TOP_SPEF=$(abspath $(TOP_FINAL))/final.spef \
+  FLAT_SLICE_NETLIST=$(abspath $(SLICE_FINAL))/final.v FLAT_SLICE_SPEF=$(abspath $(4)) \
+  FLAT_SDC=$(abspath constraints/hau_top.$(1).sdc) FLAT_REPORT=$(abspath $(3))/$(1)-$(2).txt > /dev/null
+
+check-flat:
+	@mkdir -p $(FLAT)
+	@failed=""; \
+	for mode in func shift; do for corner in slow fast; do \
+	  rm -f $(FLAT)/$$mode-$$corner.txt; \
+	  $(call flat_session,$${mode},$${corner},$(FLAT),$(SLICE_FINAL)/final.spef); \
+	  if [ "$$(tail -n 1 $(FLAT)/$$mode-$$corner.txt 2>/dev/null)" != PASS ]; then failed="$$failed $$mode-$$corner"; fi; \
+	  grep -h -E "^(setup|hold|clk_)" $(FLAT)/$$mode-$$corner.txt 2>/dev/null | sed "s/^/$$mode $$corner: /"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "Flat timing failed:$$failed (reports in $(FLAT))"; exit 1; fi; \
+	echo "Flat timing passed in both modes at both corners"
+
+# A slice whose clock wires have eight times their resistance must fail on insertion or skew
+check-flat-bad:
+	@mkdir -p $(FLAT)/bad
+	python3 tests/cases/spef_slow_clock.py $(SLICE_FINAL)/final.spef $(FLAT)/bad/slice.spef 8
+	@rm -f $(FLAT)/bad/func-slow.txt
+	@$(call flat_session,func,slow,$(FLAT)/bad,$(FLAT)/bad/slice.spef); \
+	if [ "$$(tail -n 1 $(FLAT)/bad/func-slow.txt 2>/dev/null)" = PASS ]; then \
+	  echo "Flat timing passed a slice with slow clock wires"; exit 1; fi
+	@grep -q -E "^FAIL: .*clk_core (insertion|skew)" $(FLAT)/bad/func-slow.txt \
+	  || { echo "Flat timing failed, but not on the clock"; exit 1; }
+	@echo "Flat timing refused a slice with slow clock wires, as it must"
