@@ -1,0 +1,156 @@
+# Flat timing of hau_top with its four routed slices, at one corner and in one mode
+
+foreach variable {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST
+                  FLAT_SLICE_SPEF FLAT_SDC FLAT_REPORT} {
+  if { ![info exists ::env($variable)] || $::env($variable) eq "" } {
+    error "flat timing: $variable is not set"
+  }
+}
+foreach variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_SDC} {
+  if { ![file exists $::env($variable)] } {
+    error "flat timing: $::env($variable) is missing"
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+
+# Libraries of the corner, without the slice's own timing views
+foreach file $::env([string toupper $corner]_LIB_FILES) {
+  if { [string match *hau_slice* [file tail $file]] } {
+    continue
+  }
+  read_liberty $file
+}
+
+# Netlists and parasitics
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design hau_top
+read_spef $::env(FLAT_TOP_SPEF)
+set slices [get_cells -filter "ref_name == hau_slice" *]
+if { [llength $slices] != 4 } {
+  error "flat timing: expected four instances of hau_slice, found [llength $slices]"
+}
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+set report [open $::env(FLAT_REPORT) w]
+set failures {}
+puts $report "Flat timing of hau_top, mode $mode, corner $corner"
+puts $report "Slices: [lmap slice $slices { get_full_name $slice }]"
+puts $report ""
+
+# Setup and hold
+foreach {check kind} {max setup min hold} {
+  set slack ""
+  foreach path [find_timing_paths -path_delay $check] {
+    set path_slack [get_property $path slack]
+    if { $slack eq "" || $path_slack < $slack } {
+      set slack $path_slack
+    }
+  }
+  if { $slack eq "" } {
+    error "flat timing: no $kind path found"
+  }
+  set failing [llength [find_timing_paths -path_delay $check -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1]]
+  puts $report [format "%s: worst slack %.1f ps, %d endpoints below 0" $kind $slack $failing]
+  if { $slack < 0 } {
+    lappend failures [format "%s slack %.1f ps" $kind $slack]
+  }
+}
+puts $report ""
+
+# Clock arrival at every edge-triggered sink, flops and register files, of each functional clock.
+# The core clock also passes the divider's gate, so registers that the AXI clock reaches count as
+# its sinks alone. Insertion is the latest late arrival, and skew the spread of the late arrivals
+# over the slices and the top together.
+array set insertion_limit {clk_core 595 clk_axi 715}
+set skew_limit 100
+proc clock_names { pin } {
+  return [lmap found [get_property $pin clocks] { get_name $found }]
+}
+if { $mode eq "func" } {
+  foreach clock {clk_core clk_axi} {
+    set candidates [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    foreach inst [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*" *] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if { [sta::is_clock $pin] && $clock in [clock_names $pin] } {
+          lappend candidates $pin
+        }
+      }
+    }
+    set sinks {}
+    foreach pin $candidates {
+      if { $clock eq "clk_axi" || "clk_axi" ni [clock_names $pin] } {
+        lappend sinks $pin
+      }
+    }
+    if { [llength $sinks] == 0 } {
+      error "flat timing: $clock reaches no register"
+    }
+    array unset group_min
+    array unset group_max
+    set earliest ""
+    set latest ""
+    foreach pin $sinks {
+      set arrival [get_property $pin arrival_max_rise]
+      if { $arrival eq "" } {
+        error "flat timing: no clock arrival at [get_full_name $pin]"
+      }
+      set name [get_full_name $pin]
+      set group top
+      regexp {^(u_slice[0-9]+)/} $name -> group
+      if { ![info exists group_min($group)] || $arrival < $group_min($group) } {
+        set group_min($group) $arrival
+      }
+      if { ![info exists group_max($group)] || $arrival > $group_max($group) } {
+        set group_max($group) $arrival
+      }
+      if { $earliest eq "" || $arrival < [lindex $earliest 0] } {
+        set earliest [list $arrival $name]
+      }
+      if { $latest eq "" || $arrival > [lindex $latest 0] } {
+        set latest [list $arrival $name]
+      }
+    }
+    set skew [expr { [lindex $latest 0] - [lindex $earliest 0] }]
+    puts $report [format "%s: %d sinks, insertion %.1f ps at %s (at most %d), skew %.1f ps (at most %d)" \
+      $clock [llength $sinks] [lindex $latest 0] [lindex $latest 1] $insertion_limit($clock) $skew \
+      $skew_limit]
+    puts $report [format "  earliest %.1f ps at %s" {*}$earliest]
+    foreach group [lsort [array names group_min]] {
+      puts $report [format "  %-8s %.1f to %.1f ps" $group $group_min($group) $group_max($group)]
+    }
+    if { [lindex $latest 0] > $insertion_limit($clock) } {
+      lappend failures [format "%s insertion %.1f ps" $clock [lindex $latest 0]]
+    }
+    if { $skew > $skew_limit } {
+      lappend failures [format "%s skew %.1f ps" $clock $skew]
+    }
+  }
+  puts $report ""
+}
+
+# Worst paths
+foreach check {max min} {
+  with_output_to_variable text {
+    report_checks -path_delay $check -format full_clock_expanded -fields {slew cap input_pins} -digits 1
+  }
+  puts $report $text
+}
+
+if { $failures eq {} } {
+  puts $report "PASS"
+} else {
+  puts $report "FAIL: [join $failures {, }]"
+}
+close $report
+if { $failures ne {} } {
+  error "flat timing, $mode at $corner: [join $failures {, }]"
+}
