@@ -172,6 +172,8 @@ picture-top:
 # Use of the row channel between the slice rows, and routing congestion after a global route
 channel-top:
 	$(call layout_script,hau_top,flow/report_channel.tcl,channel)
+	klayout -zz -r flow/picture.py -rd def=$(BUILD)/hau_top/place/placed.def -rd png=$(BUILD)/hau_top/place/congestion.png \
+	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off -rd congestion=$(BUILD)/hau_top/place/congestion.rpt
 
 # Top from the clock tree to GDS, on six threads, after the placement is brought up to date. A
 # stage whose hook scripts changed loses its database.
