@@ -51,24 +51,29 @@ early-top: synth-top
 test:
 	tests/run_bench.sh
 
-# Continuous integration: sources, bench and mutants (the top's draw covers the slices' RTL too),
+# Continuous integration: sources, bench, mutants and coverage (the top's draw covers the slices' RTL too),
 # the slice through global placement, the floorplan check and its bad input, equivalence of the
 # placed slice netlist, and the early constraint check of both levels
 ci:
 	$(SIGNOFF) run signoff/hau_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-hau_slice
-	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-hau_top
+	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-hau_top
 	$(MAKE) place-slice
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) equivalence-slice
 	$(MAKE) early
 
-# Every level from a clean checkout, the slice first because the top reads its views
+# Every level from a clean checkout, the slice first because the top reads its views, then the own
+# checks. A failing level does not stop the rest, and the target fails at the end.
 signoff:
 	$(MAKE) final-slice views-slice
-	$(SIGNOFF) run signoff/hau_slice.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) final-top
-	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS)
+	@failed=""; \
+	$(SIGNOFF) run signoff/hau_slice.toml -j $(SIGNOFF_JOBS) || failed="$$failed hau_slice"; \
+	$(MAKE) final-top || exit 1; \
+	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed hau_top"; \
+	$(MAKE) --no-print-directory check-own || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
+	echo "Sign-off passed at both levels, with the own checks"
 
 # Own sign-off checks
 OWN := $(BUILD)/own
@@ -81,13 +86,13 @@ last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/
 
 check-own:
 	@failed=""; \
-	for target in check-reset check-vt check-scan; do \
+	for target in check-reset check-vt check-scan check-flat check-floorplan; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
 
-check-own-bad: check-reset-bad check-vt-bad check-scan-bad
+check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad
 
 # Four-state reset, on the RTL and with the routed slice netlist in the top's RTL
 check-reset:
