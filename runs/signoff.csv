@@ -2,15 +2,15 @@ name,figure,value
 hau_slice,bench_candidates_per_1000_cycles,1994
 hau_slice,bench_cycles,2827
 hau_slice,bench_slice_retirements_per_1000_cycles,1000
-hau_slice,cell_area_um2,6607.06
+hau_slice,cell_area_um2,6655.94
 hau_slice,core_area_um2,13952
 hau_slice,die_area_um2,14477.8
 hau_slice,excepted_endpoints,0
 hau_slice,exceptions,2
-hau_slice,hold_slack_ns,0.012778
+hau_slice,hold_slack_ns,0.012538
 hau_slice,period_ns,1.25
-hau_slice,power_mw,35.7801
-hau_slice,setup_slack_ns,0.024595
+hau_slice,power_mw,35.826
+hau_slice,setup_slack_ns,0.036989
 hau_slice,synth_cells,29678
 hau_slice,timed_endpoints,44536
-hau_slice,wire_length_um,239492
+hau_slice,wire_length_um,240937
