@@ -1,4 +1,4 @@
-# Abstract and timing view of the routed slice at one corner, with its clock tree and extracted
+# Abstract and timing view of a routed level at one corner, with its clock tree and extracted
 # wires. One corner a session, because with several loaded every view takes the slow
 # clock-to-output.
 
@@ -18,8 +18,9 @@ read_spef -corner $corner $::env(OBJECTS_DIR)/views_$::env(VIEW_TAG).spef
 
 set out $::env(LAYOUT_OUT)
 file mkdir $out
-write_timing_model -corner $corner -library_name hau_slice_$::env(VIEW_TAG) $out/hau_slice_$::env(VIEW_TAG).lib
+set design $::env(DESIGN_NAME)
+write_timing_model -corner $corner -library_name ${design}_$::env(VIEW_TAG) $out/${design}_$::env(VIEW_TAG).lib
 if { $::env(VIEW_TAG) eq "ss" } {
-  write_abstract_lef -bloat_occupied_layers $out/hau_slice.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
 close [open $::env(LAYOUT_MARK) w]
