@@ -264,3 +264,32 @@ check-flat-bad:
 	@grep -q -E "^FAIL: .*clk_core (insertion|skew)" $(FLAT)/bad/func-slow.txt \
 	  || { echo "Flat timing failed, but not on the clock"; exit 1; }
 	@echo "Flat timing refused a slice with slow clock wires, as it must"
+
+# Views of the routed top for the chip, one corner a session as for the slice, and the hand-off set
+.PHONY: views-top handoff
+TOP_VIEWS = $(BUILD)/hau_top/views
+HANDOFF = $(BUILD)/handoff
+
+views-top: final-top
+	@mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_RESULTS)/1_2_yosys.sdc > $(TOP_VIEWS)/views.sdc
+	@for view in slow:ss fast:ff typical:tt; do \
+	  $(call orfs,hau_top) run RUN_SCRIPT=$(abspath flow/write_routed_views.tcl) RUN_LOG_NAME_STEM=views_$${view##*:} \
+	    CORNERS=$${view%%:*} VIEW_TAG=$${view##*:} VIEW_SOURCE=6_final.odb VIEW_SDC=$(abspath $(TOP_VIEWS))/views.sdc \
+	    LAYOUT_OUT=$(abspath $(TOP_VIEWS)) LAYOUT_MARK=$(abspath $(TOP_VIEWS))/$${view##*:}.passed > /dev/null \
+	    && test -f $(TOP_VIEWS)/$${view##*:}.passed || { echo "The $${view##*:} view of hau_top failed"; exit 1; }; \
+	  rm -f $(TOP_VIEWS)/$${view##*:}.passed; \
+	done
+	@ls $(TOP_VIEWS)
+
+handoff: views-top views-slice
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_FINAL)/final.gds $(HANDOFF)/hau_top.gds
+	cp $(TOP_FINAL)/final.v $(HANDOFF)/hau_top.v
+	cp $(TOP_FINAL)/final.spef $(HANDOFF)/hau_top.spef
+	cp $(TOP_VIEWS)/hau_top.lef $(TOP_VIEWS)/hau_top_ss.lib $(TOP_VIEWS)/hau_top_tt.lib $(TOP_VIEWS)/hau_top_ff.lib $(HANDOFF)/
+	cp constraints/hau_top.func.sdc constraints/hau_top.shift.sdc $(HANDOFF)/
+	cp $(SLICE_FINAL)/final.v $(HANDOFF)/hau_slice.v
+	cp $(SLICE_FINAL)/final.spef $(HANDOFF)/hau_slice.spef
+	cp $(SLICE_VIEWS)/hau_slice.lef $(SLICE_VIEWS)/hau_slice_ss.lib $(SLICE_VIEWS)/hau_slice_tt.lib $(SLICE_VIEWS)/hau_slice_ff.lib $(HANDOFF)/
+	@ls $(HANDOFF)
