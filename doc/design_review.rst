@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before any design work, by workin
 through it and recomputing its budgets. Findings R1 to R9 come from that review, and C1 to C5 from a
 second review of the settled interface. The fixes are in the plan and the interface document. Tests
 are named as the testbench names its runs (``+test=NAME``) and the directed cases that each run
-prints. The status column gives the result of the bench at commit 5dba26e, in the simulator and in
-Verilator.
+prints. The status column gives the result of the bench in the sign-off command's bench check,
+which CI runs on every commit, and of the layout runs named.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Verilator.
      - ``axi_phase``, registered at its pin, drives the divider's gate. The divider has no reset and
        the constraints state the phase.
      - ``+test=resets`` (each reset alone, together, at minimum length, in each cycle of an AXI transfer), ``+test=axi``: "case 1"; AXI port budgets in the constraints
-     - passes; sign-off timing of the AXI ports not yet run
+     - passes; the AXI ports pass sign-off timing in both modes at every corner
    * - R3
      - Bins holding 4 and 6 entries both write their next entry to pair 0, which has one write port,
        and one entry is lost. Two writers into a bin holding 31 entries take positions 31 and 32,
@@ -85,8 +85,10 @@ Verilator.
      - medium
      - The body and tag queues moved into the slices. Only the skids, the buses, the fork and the
        branch registers stay in the channel.
-     - the top's placement and global route (runs/2026-12-23-top-placement)
-     - open: channel 37.5% full; global-route overflow 27,170 tracks, then 32 after the grid change
+     - the top's placement, its channel report and congestion map (``make channel-top``,
+       runs/2026-12-24-second-pass)
+     - closed: channel 39.8% full; global route 13 tracks over the adjusted capacity on 13 edges,
+       all with free tracks; detailed routing clean
    * - R9
      - The any-hit port registers cannot sit both next to their pins and outside the strip that the
        late change removes.
@@ -94,7 +96,8 @@ Verilator.
      - They sit just west of the strip, and only buffers cross it (about 40 um against the 550 ps
        budget).
      - the floorplan check (``make check-floorplan``), and the pin comparison of the late change
-     - floorplan check passes; pin comparison not yet built
+     - floorplan check passes on the placed top; the pin comparison belongs to the late change and
+       is not built yet
    * - C1
      - With the registered ``axi_phase`` used directly as the gate enable, the gate passes the edges
        one core cycle after the master's. AXI outputs then leave 1.25 ns late and miss the master's

@@ -11,21 +11,22 @@ lists what a chip integrator needs to place and connect the block.
 Hand-off views
 ==============
 
-None of these views exists yet. They are built by ``make`` once the design is signed off, for each
-outline.
+``make handoff`` builds the views of the base outline from a clean checkout into ``build/handoff``.
+The timing views are written one corner a session, from the constraints without their
+``set_driving_cell`` lines, so that each corner's view carries its own clock-to-output.
 
-========================  ==============================================  ================
-View                      Contents                                        Status
-========================  ==============================================  ================
-GDS                       merged layout of the top with its four slices   not yet built
-LEF                       abstract with pins, obstructions and power      not yet built
-Liberty                   timing model per corner (SS, TT, FF)            not yet built
-Netlist                   routed Verilog netlist of the top               not yet built
-SPEF                      parasitics of the top, per corner               not yet built
-SDC                       constraints per mode (``func``, ``shift``)      in progress
-Pin files                 pin positions of both outlines                  not yet built
-Slice abstracts           LEF and Liberty of ``hau_slice``                not yet built
-========================  ==============================================  ================
+=============  =================================================  ======================
+View           Contents                                           Status
+=============  =================================================  ======================
+GDS            merged layout of the top with its four slices      built, base outline
+LEF            abstract with pins, obstructions and power         built, base outline
+Liberty        timing model per corner (SS, TT, FF)               built, base outline
+Netlist        routed Verilog netlist of the top                  built, base outline
+SPEF           parasitics of the top                              built, base outline
+SDC            constraints per mode (``func``, ``shift``)         built
+Pin files      pin positions of both outlines                     with the late change
+Slice views    netlist, SPEF, LEF and Liberty of ``hau_slice``    built
+=============  =================================================  ======================
 
 Setup is signed off at SS (0.63 V, 100 C) and hold also at FF. The SRAM views are typical only, so
 SRAM timing in every corner is an estimate with a 10% derate.
@@ -53,9 +54,10 @@ boundary of the east region, results and AXI on the south edge, and the any-hit 
 edge. Pins are on M4 (west and east) and M5 (north and south). The plan gives the counts and
 positions.
 
-The block is fed from its VDD and VSS straps on M8 and M9, which cover the whole outline. Its own
-static IR drop, measured from those straps, is within 3% of 0.63 V per rail. The drop of the
-parent's grid comes on top of that.
+The block is fed from its VDD and VSS straps on M9 (1.6 um every 10.8 um), which are its supply
+pins and cover the whole outline. Its own static IR drop, measured from those straps at the
+workload's power, is 0.86% in the top and 0.65% inside a slice, within the 3% of 0.63 V per rail
+that the plan shares out. The drop of the parent's grid comes on top of that.
 
 Scan
 ====
