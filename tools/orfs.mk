@@ -2,7 +2,7 @@
 # Included by the top Makefile, which gives BUILD and content_stamp.
 
 LAYPNR ?= /usr/local/bin/laypnr
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 # Four threads, fixed, so that placements repeat
 LAYOUT_CORES := 4
