@@ -14,3 +14,18 @@ hau_slice,setup_slack_ns,0.036989
 hau_slice,synth_cells,29678
 hau_slice,timed_endpoints,44536
 hau_slice,wire_length_um,240937
+hau_top,bench_candidates_per_1000_cycles,1994
+hau_top,bench_cycles,2827
+hau_top,bench_slice_retirements_per_1000_cycles,1000
+hau_top,cell_area_um2,5884.07
+hau_top,core_area_um2,82077.7
+hau_top,die_area_um2,92381.2
+hau_top,excepted_endpoints,0
+hau_top,exceptions,2
+hau_top,hold_slack_ns,0.005251
+hau_top,period_ns,1.25
+hau_top,power_mw,187.972
+hau_top,setup_slack_ns,0.071636
+hau_top,synth_cells,31497
+hau_top,timed_endpoints,30814
+hau_top,wire_length_um,678001
