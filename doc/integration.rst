@@ -56,7 +56,7 @@ positions.
 
 The block is fed from its VDD and VSS straps on M9 (1.6 um every 10.8 um), which are its supply
 pins and cover the whole outline. Its own static IR drop, measured from those straps at the
-workload's power, is 0.86% in the top and 0.65% inside a slice, within the 3% of 0.63 V per rail
+workload's power, is 0.78% in the top and 0.65% inside a slice, within the 3% of 0.63 V per rail
 that the plan shares out. The drop of the parent's grid comes on top of that.
 
 Scan

@@ -417,9 +417,18 @@ slice and 2% (12.6 mV) in the top, because the drops of the two levels add. The 
 four slices and 4 x 3 = 12 mW for the bins, 48 mW in all. The logic's power comes from the
 workload run's activity, once it exists.
 
-The slices carry their own grid on M1 to M5 with the power pins on M5. The top's straps are on M8
-and M9, over the whole die, and reach the slices' M5 pins and the rails of the top's own rows
-through stacked vias.
+The slices carry their own grid on M1 to M5 with the power pins on M5. The top's grid runs M5 and
+M6 straps over its own rows, M7 every 21.6 um, and M8 and M9 over the whole die, with M9 as the
+supply pins. M8 and M9 carry no signals, so they are dense: 1.6 um straps every 10.8 um on M9 and
+every 11.016 um on M8. That M8 pitch puts a pair on the centre line of both slice rows and on the
+row channel between them. Over each slice the top draws an M6 pair on the same lines, crossing
+every M5 supply pin of the slice, and M7 straps every 5.4 um up to M8. The drop analysis draws a
+hardened block's current at the middle of each of its supply pins, so those lines decide the
+slices' drop at the top. The bin register files get M5 to M7 straps of their own, which keep clear
+of their pin edge.
+
+The measured drops add up as planned: 0.65% inside a slice and 0.78% in the top (VDD, static, at
+the workload's power), 1.43% of the 3% in all.
 
 Cells and layers
 ================
@@ -432,10 +441,10 @@ distance loop and the merger's compare, and the share is measured at each level.
 Level      Signal layers    Power
 =========  ===============  =======================================
 slice      M1 to M5         grid on M1 to M5, pins on M5
-top        M1 to M7         straps on M8 and M9
+top        M1 to M7         grid on M1 to M9, pins on M9
 =========  ===============  =======================================
 
-The top routes over the slices on M6 and M7.
+The top routes over the slices on M6 and M7, where its straps take 12% of M6 and 16% of M7.
 
 Throughput
 ==========
@@ -470,5 +479,8 @@ frozen table, and a pin comparison shows the three kept edges identical.
 Status
 ======
 
-RTL freeze is not declared yet. No synthesis, placement or sign-off run has been made, so every size
-and margin above is an estimate.
+The RTL is frozen at commit ef0cf10, the last commit that changed ``rtl/``. Both levels have been
+synthesized, placed, routed and run through the full sign-off with it, and no report, review
+finding or failing test calls for a further change. A later RTL change needs a reason from one of
+those, and is recorded with it. The sizes and margins above are the plan's; the measured figures stand in the README and
+in ``runs/``.

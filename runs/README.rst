@@ -20,3 +20,4 @@ Records
 - `Slice clock tree, routing and sign-off <2026-12-24-slice-route.rst>`_
 - `Top row channel: routing overflow <2026-12-24-top-channel.rst>`_
 - `Top routing and first sign-off <2026-12-24-top-route.rst>`_
+- `Second pass: pin access, top grid, clock balance <2026-12-24-second-pass.rst>`_

@@ -8,52 +8,56 @@ opaque hit, any-hit shader launches coalesced by shader record, or drops. It is 
 (`hau_top`) that holds the intake, the request merger, the slice link, the any-hit coalescer, the
 result arbiter and the AXI4-Lite registers.
 
-![hau_top after global placement](doc/images/hau_top_placed.png)
+![hau_top routed](doc/images/hau_top_routed.png)
 
-The top after global placement (429.8 x 214.9 um): the four slices in the west 70%, the row
-channel between them, the top logic and the four bin register files in the east region, and the
-empty east strip that the late change gives away.
+The routed top (429.8 x 214.9 um), drawn by `flow/picture.py`: the four slices as their abstracts
+in the west 70%, the row channel between them, the top logic and the four bin register files in
+the east region, and the east strip that the late change gives away. Pictures of the routed slice
+and of the top's congestion map are in [doc/images](doc/images).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have had one full sign-off.
-The slice passed every check but routing, which fails on eight M4 spacing markers at two pins of
-one register file. The top passed 24 checks, routing and functional timing among them, and fails
-on IR drop (4.7% against 2%), DRC at the stacked supply vias over the slices, a 35 ps shift-mode
-hold miss on the AXI inputs, and structure entries that are now added but not yet run. The RTL is
-not frozen. Figures below are from the runs named in [runs/](runs/README.rst): the slice's
-sign-off at c4765ee and the top's on the flow of cc91a01. Timing and power that touch the
-register files rest on their typical-only views with a 10% derate, so they are estimates.
+**Both levels are signed off.** `signoff run` gives SIGNOFF PASS for `hau_slice` (27 checks) and
+for `hau_top` (29 checks, the slice's run among them), with nothing pending.
 
-Closed so far: the specification and review table, two protocol models (`make model`), the
-full-size RTL, a self-checking testbench that passes in the simulator and in Verilator (coverage
-99.0% of lines and branches at the top), constraints for both modes at both levels, synthesis,
-both levels placed within 5% of the period and routed. Open items stand in
-[signoff/pending](signoff/pending). The cell count lies 31% over its estimate at the lowest legal
-`RAYS_PER_SLICE`. The late change (the narrow outline) has not been started.
+The RTL is frozen at ef0cf10 (see [doc/plan.rst](doc/plan.rst)). Both levels are routed to GDS
+and signed off in both modes at every corner. The project's own checks pass: scan shift through all 28 chains, the four-state reset check, flat timing across the
+hierarchy with clock insertion and skew, the SLVT share, and the floorplan check with slice
+utilization and channel widths. Each of them fails on its bad input (`make check-own-bad`).
+Figures below come from the runs named in [runs/](runs/README.rst): the sign-off of both levels
+on the layouts of commit a1c386c, recorded in `runs/signoff.csv`, and the own checks on the same
+layouts. Timing and power that touch the register files rest on their typical-only views with a
+10% derate, so they are estimates.
+
+Open: the cell count lies 31% over its estimate at the lowest legal `RAYS_PER_SLICE`; the SDC sets
+no clock-path slew limit, so the clock-pin slew script is not written (the sign-off's clock slew
+check, at most 60 ps, reads 33 ps in the slice and 26 ps in the top); and the late change (the narrow outline, its ECO and pin comparison) has
+not started.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 800 MHz at SS | setup +24.6 ps, hold +12.8 ps (FF), both modes, all corners | slice sign-off (route-2) |
-| core clock, top | 800 MHz at SS | setup +61 ps; hold +9.3 ps (FF, func), -35 ps in the shift mode on the AXI inputs | route-top-1 |
-| placed timing within 5% of the period | -62 ps | slice +27.5 ps, top -42.9 ps | place-2, place-3 |
-| AXI clock | 400 MHz, divide by two | timed on the routed top; hold +13.7 ps at FF | route-top-1 |
-| scan shift | 100 MHz | slice shift mode +2,650 ps setup, +12.8 ps hold | slice sign-off |
-| uncertainty | 40 ps setup, 8 ps hold | in the SDC, passed the sign-off SDC check | slice sign-off |
-| port budgets | 500/625/550/500/1,125 ps | in the SDC; the early check passes at both levels | early |
-| clock insertion | 595 ps (clk_core), 715 ps (clk_axi) | 471 ps (clk_core, slowest register), 529 ps (clk_axi) | route-top-1 |
-| skew across slices and top | 100 ps | 63 ps by the flow's report through the slice views; the top's own registers 120 ps by the sign-off figure; flat timing not run | route-top-1 |
-| SLVT share | at most 28% at each level | slice 0.04%, top 0.32% of logic cells (placed top) | `make check-vt` |
-| slice utilization and aspect | 52%, 1.5:1 | 54% routed (51% placed), 147.3 x 98.3 um | slice sign-off |
-| slice routing | M1-M5 | M1-M5, 8 spacing markers left | slice sign-off |
-| top routing, channels | M1-M7, channels at most 12 um | routed clean on M1-M7; channels 11.9 and 4.3 um | route-top-1 |
-| static IR drop | 1% in a slice, 2% in the top | slice 0.91% (6.4 mV); top 4.68% (32.8 mV), missed | slice sign-off, route-top-1 |
-| scan chains | six per slice, four in the top | 6 chains per slice shift clean; 28 chains shift clean in the placed top; the routed top's trace stops in chain 0 (open) | `make check-scan` |
+| core clock, slice | 800 MHz at SS | setup +37.0 ps, hold +12.5 ps (FF), both modes, every corner | slice sign-off |
+| core clock, top | 800 MHz at SS | setup +71.6 ps, hold +5.3 ps (FF), both modes, every corner | top sign-off |
+| core clock, flat | 800 MHz at SS | setup +50.7 ps, hold +12.5 ps (SS), +8.3 ps (FF), both modes | `make check-flat` |
+| AXI clock | 400 MHz, divide by two | timed in the top's sign-off and flat, both modes | top sign-off |
+| scan shift | 100 MHz | slice +2,662 ps setup, +12.5 ps hold; top +5,273 ps setup, +6.1 ps hold (FF) | slice and top sign-off |
+| uncertainty | 40 ps setup, 8 ps hold | in the SDC, passed the sign-off SDC check | sign-off |
+| port budgets | 500/625/550/500/1,125 ps | in the SDC, timed by sign-off at both levels | sign-off |
+| clock insertion | 595 ps (clk_core), 715 ps (clk_axi) | 474 ps, 582 ps (flat, SS) | `make check-flat` |
+| skew across slices and top | 100 ps | 40.4 ps (flat, SS), 42.5 ps (FF) | `make check-flat` |
+| SLVT share | at most 28% at each level | slice 0.03%, top 0.05% of cells (routed) | `make check-vt` |
+| slice utilization and aspect | 52%, 1.5:1 | 51.4% placed, 54.6% routed, 147.3 x 98.3 um | `make check-floorplan`, slice sign-off |
+| slice routing | M1-M5 | M1-M5, no violation | slice sign-off |
+| top routing, channels | M1-M7, channels at most 12 um | M1-M7, no violation; channels 11.9 and 4.3 um | top sign-off, `make check-floorplan` |
+| static IR drop | 1% in a slice, 2% in the top | slice 0.65% (4.55 mV); top 0.78% (5.43 mV) | slice and top sign-off |
+| scan chains | six per slice, four in the top | 28 chains shift clean in the routed netlists | `make check-scan` |
 | control outputs known after reset | no unknown | none, on the RTL and with the routed slice | `make check-reset` |
 | throughput | at least 1,950 candidates per 1,000 cycles | 1,994 | bench `+test=workload` |
 | one retirement a cycle per slice | 1,000 per 1,000 cycles | 1,000 | bench `+test=burst` |
+| coverage | 90% of lines and branches | slice 99.3% and 98.9%; top 99.0% and 99.0%; mutants 29 of 30 and 18 of 20 caught | sign-off |
+| power | none set | slice 35.8 mW; top 188.0 mW with the four slices (workload, TT) | sign-off |
 | cell count | about 115,000 (estimate) | 150,210 at 24 rays a slice (4 x 29,682 + 31,482) | synth-2, synth-3 |
 
 ## Building
@@ -71,14 +75,18 @@ ASAP7 platform, Verilator and KLayout.
 | `make place-slice place-top` | floorplan, power grid, scan and global placement |
 | `make check-floorplan` | holds the placed levels to their floorplan and scan targets |
 | `make equivalence-slice` | proves the slice's placed netlist equal to its RTL |
-| `make check-own` | the project's own checks: four-state reset, SLVT share, scan shift |
+| `make check-own` | the project's own checks: four-state reset, SLVT share, scan shift, flat timing, floorplan |
+| `make check-own-bad` | each own check on its bad input, which it must refuse |
+| `make final-top` | the top through routing and GDS, on the slice's views |
+| `make check-flat` | flat timing of the routed top with its four slices, clock insertion and skew |
+| `make channel-top` | the top's row channel use and congestion map |
 | `make final-slice views-slice` | the slice through routing and GDS, and its views for the top |
 | `make early` | the sign-off command's early check of constraints and taps at both levels |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level from a clean checkout and the full sign-off (outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both and the own checks (outside CI) |
 
 The test command is `make ci`. CI runs `.ci/run`, which calls it: the sign-off command's lock,
-design and bench checks and its mutant check at both levels, the slice's flow through global
+design and bench checks at both levels and its mutant and coverage checks at the top, the slice's flow through global
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the floorplan check and its bad-input case, the equivalence proof
 of the placed slice, and the early check of both levels.
