@@ -289,6 +289,8 @@ module hau_tb;
   bit         expect_single_beat_batches = 1'b0;
   logic [7:0] last_batch_shader = '0;
   int         last_batch_beats = 0;
+  longint     batch_start_cycle = 0;
+  longint     last_full_batch_start = 0;
 
   // Outputs held for ready
   bit           held_opreq = 1'b0;
@@ -644,6 +646,7 @@ module hau_tb;
       batch_open = 1'b1;
       batch_shader = ahit_shader;
       batch_beats = 0;
+      batch_start_cycle = cycle;
     end else if (ahit_shader != batch_shader) begin
       fail($sformatf("shader changed inside a batch from %02h to %02h", batch_shader, ahit_shader));
     end
@@ -661,6 +664,7 @@ module hau_tb;
       last_batch_beats = batch_beats;
       if (batch_beats == BIN_ENTRIES) begin
         full_batches++;
+        last_full_batch_start = batch_start_cycle;
       end
       batch_open = 1'b0;
     end
@@ -1786,6 +1790,84 @@ module hau_tb;
     end
   endtask
 
+  // Every slot of a context, in each slice, holds a block that arrives while an earlier slot of its
+  // ray still waits. All beats of a ray share one held key, so the block reaches every slot in one
+  // cycle and only the head retires at once. Rays of six and then eight beats start two slots
+  // apart, so each slot waits behind the head once.
+  task automatic scenario_waiting_slots(int context_index);
+    logic [17:0] rays [SLICES];
+    logic [39:0] keys [SLICES];
+    int          count;
+
+    for (int round = 0; round < 2; round++) begin
+      count = (round == 0) ? 6 : 8;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        claim_context(slice, context_index, rays[slice]);
+        keys[slice] = directed_key('hB0 + slice);
+        held_keys[keys[slice]] = 1'b1;
+        for (int index = 0; index < count; index++) begin
+          inject_beat(index % 2, candidate(rays[slice], distance_value(60 - index), keys[slice], pick_state(),
+                                           index == count - 1), 1'b0);
+        end
+      end
+      wait_injected();
+      tick(20);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        held_keys.delete(keys[slice]);
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        wait_result(rays[slice]);
+      end
+    end
+  endtask
+
+  // One full bin of 32 any-hits of one shader: four rays of eight beats on one key, spread over the
+  // slices of the mask. The delay runs from the key's return to the first beat of the full batch.
+  task automatic scenario_bin_fill(logic [3:0] mask, output longint delay);
+    logic [17:0] rays [4];
+    logic [39:0] key;
+    int          slices [4];
+    int          count;
+    int          slice;
+    longint      batches;
+    longint      since;
+
+    count = 0;
+    for (int index = 0; index < SLICES; index++) begin
+      if (mask[index]) begin
+        slices[count] = index;
+        count++;
+      end
+    end
+    key = directed_key('hC0 + int'(mask));
+    held_keys[key] = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      slice = slices[index % count];
+      claim_context(slice, 20 + index / count, rays[index]);
+      for (int beat = 0; beat < 8; beat++) begin
+        inject_beat(beat % 2, candidate(rays[index], distance_value(90 - beat), key, STATE_UNKNOWN_OPAQUE,
+                                        beat == 7), 1'b0);
+      end
+    end
+    wait_injected();
+    tick(20);
+    batches = full_batches;
+    held_keys.delete(key);
+    since = cycle;
+    while (full_batches == batches && cycle < since + 400) begin
+      tick(1);
+    end
+    delay = 0;
+    if (full_batches == batches || !return_cycle_by_key.exists(key)) begin
+      fail($sformatf("bin fill from slices %04b: no full batch", mask));
+    end else begin
+      delay = last_full_batch_start - return_cycle_by_key[key];
+    end
+    for (int index = 0; index < 4; index++) begin
+      wait_result(rays[index]);
+    end
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // Runs
   //--------------------------------------------------------------------------------------------
@@ -2374,6 +2456,12 @@ module hau_tb;
     end
     settle_and_check("retirement turns");
 
+    case_begin("every slot of every context holds a block that arrives before its turn");
+    for (int context_index = 0; context_index < RAYS_PER_SLICE; context_index++) begin
+      scenario_waiting_slots(context_index);
+    end
+    settle_and_check("waiting slots");
+
     case_begin("every tag free again after the slice cases");
     check_tag_capacity("slice cases");
     settle_and_check("tag capacity");
@@ -2386,6 +2474,9 @@ module hau_tb;
     longint      batches;
     longint      anyhits;
     longint      delay;
+    longint      single_fill;
+    longint      spread_fill;
+    logic [3:0]  pair_masks [7] = '{4'b0011, 4'b0101, 4'b1001, 4'b0110, 4'b1010, 4'b1100, 4'b1111};
     int          timeout;
     int          effective;
 
@@ -2495,6 +2586,23 @@ module hau_tb;
     expect_single_beat_batches = 1'b0;
     set_control(3'b111);
     stream_defaults();
+
+    case_begin("two any-hits a cycle into one bin from any two slices, one a cycle from one slice");
+    set_timeout(1000);
+    return_latency_min = 8;
+    return_latency_max = 8;
+    scenario_bin_fill(4'b0001, single_fill);
+    foreach (pair_masks[index]) begin
+      scenario_bin_fill(pair_masks[index], spread_fill);
+      note($sformatf("full bin %0d cycles after its return from slices %04b, %0d from slice 0 alone",
+                     spread_fill, pair_masks[index], single_fill));
+      if (single_fill - spread_fill < 12) begin
+        fail($sformatf("a bin filled from slices %04b took %0d cycles against %0d from one slice, so the coalescer did not take two any-hits a cycle",
+                       pair_masks[index], spread_fill, single_fill));
+      end
+    end
+    return_latency_min = 8;
+    return_latency_max = 24;
 
     case_begin("bin timeout");
     for (int round = 0; round < 3; round++) begin
