@@ -132,3 +132,52 @@ the other 756 is not excluded.
 
 The own checks ran on the same layouts (``make check-own``, all passed) and each refused its bad
 input (``make check-own-bad``).
+
+Surviving mutants
+=================
+
+The top's mutant draw left three survivors. Each was looked up in the mutated netlist that the
+sign-off command writes, because its own proof gives up on a design of this size.
+
+Mutant 92 keeps the coalescer from marking a second waiting slice valid in one step of its
+round-robin search. It only lowers the coalescer's intake, which no run measured. The any-hit run
+now fills one bin of 32 any-hits from slice 0 alone, then from each pair of slices and from all
+four, and times each from the block's return to the first beat of the full batch. The run fails
+unless a fill from two or more slices is at least 12 cycles faster than from one. The design reads
+45 cycles against 29 for every pair, and the run catches mutant 92 (``test=anyhit``).
+
+Mutants 21 and 103 cannot change an output. Each forces one enable of a register's clear, in a
+block where the register's own update is written after the clear:
+
+.. code-block:: text
+
+   mutant 21, slot_ready of slot 4, context 4, slice 0
+     if (_28746_) slot_ready[4][4] <= 1'h0;        // _28746_ = reset_n & (free_here | mutant)
+     if (_28743_) slot_ready[4][4] <= _20702_;     // _28743_ = reset_n & !free_here
+   mutant 103, tail of context 6, slice 3
+     if (_14292_) tail[6] <= 3'h0;                 // _14292_ = !(reset_n & !mutant)
+     if (_22154_) tail[6] <= _14300_;              // _22154_ = reset_n
+
+Outside reset, whenever the forced clear is new, the second line assigns the register its normal
+value, so both mutants equal the design. Before this was seen, the slice run gained a case in
+which every slot of every context in each slice holds a block that arrives while an earlier slot
+of its ray waits (before, only context 0 did). It passes, and it stays as the only test of that
+for contexts 1 to 23. Both survivors are left in the draw, as the command counts them: 29 of 30 and
+19 of 20 caught.
+
+Clean rebuild
+=============
+
+At commit 8898fd5, with the new bench, ``make signoff`` ran in a fresh checkout with an empty
+build folder. Its layouts, netlists and slice views came out identical to the signed-off ones
+(same SHA-256), both levels gave SIGNOFF PASS with their recorded figures, and every own check
+passed, in 83 minutes on this machine:
+
+.. code-block:: text
+
+   SIGNOFF PASS hau_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hau_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   Flat timing passed in both modes at both corners
+   Own checks passed
+   Sign-off passed at both levels, with the own checks
+
