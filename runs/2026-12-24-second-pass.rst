@@ -168,10 +168,11 @@ for contexts 1 to 23. Both survivors are left in the draw, as the command counts
 Clean rebuild
 =============
 
-At commit 8898fd5, with the new bench, ``make signoff`` ran in a fresh checkout with an empty
-build folder. Its layouts, netlists and slice views came out identical to the signed-off ones
-(same SHA-256), both levels gave SIGNOFF PASS with their recorded figures, and every own check
-passed, in 83 minutes on this machine:
+A fresh clone, whose build folder started empty, ran CI and then ``make final-slice views-slice
+final-top`` at commit 981854f. Its layouts, netlists and slice views came out identical to the
+signed-off ones (same SHA-256). At commit 8898fd5, with the new bench and the same flow, ``make
+signoff`` then ran there: both levels gave SIGNOFF PASS with their recorded figures, and every
+own check passed, in 83 minutes on this machine:
 
 .. code-block:: text
 
