@@ -26,9 +26,9 @@ chains, the four-state reset check, flat timing across the hierarchy with clock 
 the SLVT share, and the floorplan check with slice utilization and channel widths. Each of them
 fails on its bad input (`make check-own-bad`). Figures below come from the runs named in
 [runs/](runs/README.rst): the sign-off of both levels on the layouts of commit a1c386c, recorded in
-`runs/signoff.csv`, and the own checks on the same layouts. A fresh clone rebuilt both layouts bit for bit
-from committed files, and `make signoff` there at commit 8898fd5 passed both sign-offs and every own
-check with the recorded figures unchanged (83 minutes). Timing and power that touch the
+`runs/signoff.csv`, and the own checks on the same layouts. A fresh clone rebuilt both layouts bit
+for bit from committed files, and `make signoff` there at commit 8898fd5 passed both sign-offs and
+every own check with the recorded figures unchanged (83 minutes). Timing and power that touch the
 register files rest on their typical-only views with a 10% derate, so they are estimates.
 
 Open: the late change (the narrow outline, its ECO and pin comparison) has not started, and the
