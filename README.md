@@ -82,6 +82,7 @@ ASAP7 platform, Verilator and KLayout.
 | `make check-own-bad` | each own check on its bad input, which it must refuse |
 | `make final-top` | the top through routing and GDS, on the slice's views |
 | `make check-flat` | flat timing of the routed top with its four slices, clock insertion and skew |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make channel-top` | the top's row channel use and congestion map |
 | `make final-slice views-slice` | the slice through routing and GDS, and its views for the top |
 | `make early` | the sign-off command's early check of constraints and taps at both levels |
