@@ -25,16 +25,15 @@ Every other pin of the files was entered by an M4 stub that leaves the macro bef
 those were clean. Keeping vias inside the pins and routing the two nets first changed nothing. An
 M5 routing obstruction 120 nm either side of each pin edge leaves the router only the M4 stub, and
 the macro pairs now move by up to half a strap pitch so that those bands stay 1.26 um or more from
-the M5 supply straps. Detailed routing then closed with no marker, and the slice's timing moved
-slightly the right way:
+the M5 supply straps. Detailed routing then closed with no marker, and setup improved a little:
 
-=======================  ==================  ==================
-figure                   route-2             route-3
-=======================  ==================  ==================
-router markers left      8                   0
-setup, SS (flow)         +24.6 ps            +33.3 ps
-hold, FF (flow)          +12.8 ps            +13.1 ps
-=======================  ==================  ==================
+=========================  ==================  ==================
+figure                     route-2             route-3
+=========================  ==================  ==================
+router markers left        8                   0
+setup, SS (sign-off)       +24.6 ps            +37.0 ps
+hold, FF (sign-off)        +12.8 ps            +12.5 ps
+=========================  ==================  ==================
 
 Top supply grid
 ===============
