@@ -25,3 +25,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline at RTL freeze: cells and macros at 52% utilization, 1.5:1 (147.3 x 98.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 14500

@@ -86,3 +86,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_candidates_per_1000_cycles"
 min = 1950
+
+# Outline at RTL freeze: the slice group in the west 70% of a 2:1 die (429.8 x 214.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 92400
