@@ -49,3 +49,18 @@ $(BUILD)/hau_slice/eqcheck/passed: $(BUILD)/hau_slice/eqcheck/inputs.sha256 $(BU
 	cd $(SLICE_EQ_DIR) && $(EQCHECK) --config job.yaml > out/run.log 2>&1 || { tail -n 20 out/run.log; exit 1; }
 	@echo "$(SLICE_EQ_NETLIST):"; grep -h "Verdict" $(SLICE_EQ_DIR)/out/run.log
 	touch $@
+
+# Installed commands the project runs, and those that the sign-off command calls. The layout tool
+# is set in orfs.mk, which is read after this file, so the list is expanded only when used.
+PROJECT_COMMANDS = signoff $(GATESYN) $(LAYPNR) poppy $(EQCHECK) openroad yosys verilator klayout \
+  magic rumur cc tclsh python3 bc patch
+
+.PHONY: check-tools
+check-tools:
+	@missing=""; \
+	for command in $(PROJECT_COMMANDS); do \
+	  command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	test -f $(FLOW_HOME)/Makefile || missing="$$missing $(FLOW_HOME)/Makefile"; \
+	if [ -n "$$missing" ]; then echo "Missing:$$missing"; exit 1; fi; \
+	echo "All $(words $(PROJECT_COMMANDS)) commands found, and the flow in $(FLOW_HOME)"
