@@ -180,8 +180,9 @@ Scan and modes
 
 We use full scan with muxed scan flops and clock gates whose test enable is ``scan_en``. There are
 28 chains, four in the top (0 to 3) and six per slice (4+6s to 9+6s for slice s), stitched by
-location after the first global placement. With the flop counts below, a slice chain holds 1,300
-to 1,800 flops and a top chain about 1,150. The SRAMs are not on the chains.
+location after the first global placement. The slice's 10,809 flops give chains of 1,801 and
+1,802 flops, and the top's 6,720 give four chains of 1,680 (the flow's stitching reports of the
+signed-off layouts). The SRAMs are not on the chains.
 
 ======  ========  =============================  ==========================================
 Mode    scan_en   Clocks                         Purpose
@@ -193,18 +194,26 @@ shift   1         clk_scan                       scan shift, every clock gate op
 Sizes
 =====
 
-The first part of this section is the first estimate. The sizes the layout uses follow from the
-first synthesis, below it.
+First estimate
+--------------
 
-Slice area
-----------
+The architecture's first estimate counted about 8,000 flops in a slice. Once the body queue moved
+into the slice, a count of its storage at 32 rays came to 10,648 flops. The slice's cells were
+expected near 25,000 and the top's own near 15,000, so the unit would come to about 115,000 cells
+with four slices. ``RAYS_PER_SLICE`` is set once from the first synthesis to come nearest that
+total.
 
-The architecture's first estimate counts about 8,000 flops per slice. An ASAP7 scan flop
-(SDFHx1) is 0.3645 um2, so the flops take 8,000 x 0.3645 = 2,916 um2, about 2,900 um2. With the
-logic, about 4,600 um2 of cells remain after repair. The SRAMs add 898 um2 (table below). At 52%
-utilization the slice needs (4,600 + 898) / 0.52 = 10,573 um2, which we round up to 11,000 um2 for
-the halos and the tap-free rows beside the macros. At an aspect of 1.5:1 the height is
-sqrt(11,000 / 1.5) = 86 um and the width 128 um.
+From the first synthesis
+------------------------
+
+The first synthesis (runs/2026-12-23-first-synthesis) gave 34,941 cells and 11,969 registers a slice
+at 32 rays, 29,682 cells and 10,809 registers at 24, and 31,482 cells of the top's own. The unit
+comes to 171,246 cells at 32 rays and 150,210 at 24, so we set ``RAYS_PER_SLICE`` to 24, the value
+nearest 115,000 and the lowest that the architecture accepts. The 150,210 cells are the corrected
+estimate, not a miss. The top is twice its estimate because the merger (3,149 registers and two
+40-bit compares against all 32 entries) and the coalescer's slice buffers were not in it.
+
+The register files are the platform's macros:
 
 ==================  =====================  =====  ==========  ==============
 Macro               Size (um)              Count  Area (um2)  Level
@@ -215,38 +224,9 @@ fakeregfile_32x46   6.08 x 16.8 = 102.1    1      102.1       slice
 fakeregfile_128x64  8.36 x 33.6 = 280.9    4      1,123.6     top
 ==================  =====================  =====  ==========  ==============
 
-A count of the storage that this plan now places in a slice comes out higher than the first
-estimate, mainly because the body queue moved into the slice.
-
-=========================================  ================  ========
-Storage                                    Size              Flops
-=========================================  ================  ========
-Block store and arrived bits               32 x (128 + 1)    4,128
-Closest distances                          32 x 32           1,024
-Slot state, end flag and tag               256 x 8           2,048
-Per-ray pointers, ray tag, state, count    32 x 30           960
-Body queue and tag queue                   16 x 96 + 16 x 5  1,616
-Input registers (buses and link)                             356
-Output registers and retirement pipeline                     516
-Total                                                        10,648
-=========================================  ================  ========
-
-With 10,648 flops the cell area grows to about 5,600 um2, the slice to (5,600 + 898) / 0.52 =
-12,500 um2 and its outline to about 137 x 91 um. The slice cells were expected near 25,000, and the
-top's own near 15,000, so the unit would come to about 115,000 cells with four slices.
-``RAYS_PER_SLICE`` is set once from the first synthesis to come nearest that total.
-
-From the first synthesis
-------------------------
-
-The first synthesis (runs/2026-12-23-first-synthesis) gave 34,941 cells and 11,969 registers a slice
-at 32 rays, 29,682 cells and 10,809 registers at 24, and 31,482 cells of the top's own. The unit
-comes to 171,246 cells at 32 rays and 150,210 at 24, so we set ``RAYS_PER_SLICE`` to 24, the value
-nearest 115,000. The top is twice its estimate because the merger (3,149 registers and two 40-bit
-compares against all 32 entries) and the coalescer's slice buffers were not in it.
-
 The layout sizes each level from its netlist. Flops are counted as their scan replacements, and 6%
-is added for repair.
+is added for repair. The die's height is a whole number of row pairs (1.08 um), and its width
+twice that.
 
 =========================================  ======================================  ================
 Item                                       Derivation                              Result
@@ -255,71 +235,96 @@ Slice outline                              cells and macros at 52%, 1.5:1       
 Row channel and column channel             on the slices' pin and track grids      11.9 um, 4.3 um
 Slice group                                2 x 147.3 + 4.3, 2 x 98.3 + 11.9        299.0 x 208.4 um
 Die width                                  (1.08 + 299.0) / 0.70                   428.6 um
-Top logic and bin register files           (4,950 x 1.06 + 1,124) / 0.50           12,740 um2
-Die width the top logic alone would need   sqrt(12,740 x 2 / 0.20)                 356.9 um
+Top logic and bin register files           (4,922 x 1.06 + 1,124) / 0.50           12,680 um2
+Die width the top logic alone would need   sqrt(12,680 x 2 / 0.20)                 356.1 um
 Die                                        slice group decides, 2:1, on 1.08 um    429.8 x 214.9 um
-East region                                x from 300.9 to 386.9 um                86.0 um wide
-East strip                                 one tenth of the width                  43.0 um wide
+Core                                       1.08 um inside the die                  427.7 x 212.8 um
+East region                                x from 300.9 (70% of the width) to      86.0 um wide
+                                           386.9 um
+East strip                                 one tenth of the width, 42.984 um, on   43.0 um wide
+                                           the 0.054 um site grid
 =========================================  ======================================  ================
 
-The tables below keep the first estimate, which placed the same structure in a smaller die.
+In the floorplan of route-top-2 the base die is 429.84 x 214.92 um (92,381.2 um2). The slice
+group spans x from 1.104 to 300.072 um, the east region starts at 300.888 um (70% of the width),
+and the strip starts at 386.856 um, the die's east edge less 42.984 um.
 
-Die and regions
----------------
+Narrow outline
+--------------
 
-=========================  ===========================================================  ===============
-Item                       Derivation                                                   Result
-=========================  ===========================================================  ===============
-Slice group width          2 x 128 + 12 (channel)                                       268 um
-Slice group height         2 x 86 + 12 (channel)                                        184 um
-Die width                  group in the west 70%, 268 / 0.7 = 383, plus edge margins    395 um
-Die height                 2:1 outline, 395 / 2                                         198 um (197.5)
-West margins               (0.7 x 395 - 268) / 2 in x, (198 - 184) / 2 in y             4.3 um, 7 um
-East region                0.3 x 395                                                    118.5 um wide
-East strip                 one tenth of the width, 0.1 x 395                            39.5 um wide
-East region for logic      118.5 - 39.5                                                 79 um wide
-=========================  ===========================================================  ===============
+The late change gives away at least one tenth of the base width, 42.984 um. We round it up to the
+die grid, which gives 43.2 um (40 x 1.08 um). That is also a whole number of M4 and M5 tracks
+(900 x 0.048 um) and of sites (800 x 0.054 um), so every track and row end of the base stays on its
+grid.
 
-The channels between the slices are 12 um, the most the requirements allow. The horizontal channel
-(268 x 12 = 3,216 um2) holds the candidate skids, the intake's steering and bus registers, the
-candidate buses, the link's fork and branch registers, and little else. That is about 1,100 flops
-and their logic, near 600 um2 or 19% of the channel. The rest of the top holds about 3,500 flops,
-mostly the merger's 32 entries of 58 bits (1,856 flops), the coalescer's slice registers and bin
-state (about 650) and the counters (320). With its logic that is near 2,100 um2 of cells, and with
-the four bin SRAMs (1,124 um2) it takes about 3,200 um2 of the 79 x 198 = 15,600 um2 east region
-west of the strip, about 21%.
+=========================================  ======================================  =======================
+Item                                       Derivation                              Result
+=========================================  ======================================  =======================
+Die                                        429.84 - 43.2 by 214.92                 386.64 x 214.92 um,
+                                                                                   83,096.7 um2
+Core east edge                             386.64 - 1.08                           385.56 um
+Row ends in the east region                386.856 - 24 x 0.054                    385.56 um
+East region                                300.888 to 385.56 um                    84.7 um wide
+                                                                                   (86.0 um in the base)
+Bin register files                         east edge 386.846 - 1.296               385.550 um
+East pins                                  moved west by the strip                 43.2 um
+=========================================  ======================================  =======================
+
+The base already keeps the strip free of cells. Its rows stop at 386.856 um and a placement
+blockage covers the rest of the core, so only wires (the any-hit nets to the east pins) and the
+supply grid cross it. The narrow outline therefore loses no logic area apart from the 1.296 um
+between the old row ends and the new core edge.
+
+Floorplan
+---------
+
+The channels between the slices come from the slices' pin and track grids: the row channel is
+11.9 um, just under the 12 um that the requirements allow, and the column channel 4.3 um. The row
+channel runs the 299.0 um width of the group. It holds the candidate skids, the intake's steering
+and bus registers, the candidate buses, the link's fork and branch registers, and little else. The
+column channel holds no cells. The rest of the top and the four bin register files take the east
+region, 86.0 x 212.8 um of core (18,290 um2). The top's cells and register files, 6,340 um2 in the
+sizes table, would fill it to about 35% if all of them stood there.
 
 The four slices share one abstract and are placed R0, MY, MX and R180, so that every slice's pin
 edge faces the horizontal channel and its clock pin sits at the corner nearest the centre of the
-group. The east tenth of the die holds no macro and no register in the base outline, because that
-strip leaves in the late change. The any-hit port registers sit just west of it, and only buffers
-cross it (about 40 um, well inside the 550 ps output budget).
+group. The east tenth of the die holds no cell in the base outline, because that strip leaves in
+the late change. The any-hit port registers sit just west of it, and only their wires cross it
+(43.0 um, well inside the 550 ps output budget).
 
 Pins
 ----
 
-Pins follow the data flow. Pins on the west and east edges are on M4, and pins on the north and
-south edges on M5, at a pitch of two tracks (0.096 um).
+Pins follow the data flow. Pins on the west and east edges alternate between M4 and M6, and pins
+on the north and south edges between M5 and M7, each on a track of its layer. An interface takes
+0.08 um of edge per pin, except the candidates, which share the row channel's height at about
+0.054 um per pin.
 
 =================================  =====  ======  =====================================================
 Interface                          Edge   Pins    Place
 =================================  =====  ======  =====================================================
-Candidates (two ports)             west   200     centred on the horizontal channel, 19.2 um
-Opacity request and return         north  222     at the boundary of the east region, 21.3 um
-Any-hit launch                     east   99      centred on the die height, 9.5 um
-Closest-hit result and AXI         south  215     east region, west of the strip, 20.6 um
-Clock, resets, test                south  61      ``clk`` at the southwest corner, ``axi_phase`` and
-                                                  ``s_axi_aresetn`` with the AXI pins, scan pins
-                                                  under the slices and regions their chains run through
+Candidates (two ports)             west   200     within the row channel, y from 102.1 to 112.8 um
+Opacity request and return         north  222     from the boundary of the east region, x from 301.9
+                                                  to 319.6 um
+Any-hit launch                     east   99      centred on the row channel (the die's middle), y
+                                                  from 103.5 to 111.4 um
+Closest-hit result and AXI         south  214     from the boundary of the east region, x from 302.1
+                                                  to 319.2 um
+Clock, resets, test                south  61      ``clk`` at the southwest corner (x 2.0 um),
+                                                  ``rst_n``, ``axi_phase`` and ``s_axi_aresetn`` at
+                                                  the west end of the result and AXI pins, the 57
+                                                  scan pins below the column channel
 =================================  =====  ======  =====================================================
 
-The 200 candidate pins reach 3.6 um beyond each side of the channel, and their wires jog into the
-channel through the 4.3 um west margin. No north or south pin lies in the east strip.
+The positions are those of route-top-2's final layout. The candidate pins lie within the row
+channel's height, so their wires run straight into the channel. No north or south pin lies in the
+east strip, the farthest east being at 319.6 um.
 
-Each slice has 589 signal pins on its channel-facing edge (the north edge in R0), on M5 at the same
-pitch, which take 57 of its 128 um. They are grouped by interface in data-flow order: candidate buses
-and the link toward the intake and the fork, retirement reports, any-hits and results toward the
-east. The clock pin is at the inner corner of that edge.
+Each slice has 589 signal pins on its channel-facing edge (the north edge in R0), on M5 at a pitch
+of four tracks (0.192 um) with eight free tracks between interfaces. They take x from 2.0 to
+117.4 um of its 147.3 um. They are grouped by interface in data-flow order: candidate buses and the
+link toward the intake and the fork, retirement reports, any-hits and results toward the east. The
+clock pin is at the inner corner of that edge.
 
 Timing budgets
 ==============
@@ -377,11 +382,12 @@ every signal port, min             0 ps          0 ps           func
 every signal port, max             4,000 ps      4,000 ps       shift
 =================================  ============  =============  =====================
 
-The top's longest path to a slice pin is the candidate bus, about 270 um from the bus registers at
-the west end to the far taps. At about 1 ps per um of repeated M4 and M5 wire in the slow corner (a
-planning figure until the placement reports replace it) and 50 ps of clock-to-output, it takes
-about 320 ps of the top's 875 ps. The paths from the slice pins to the coalescer and the arbiter
-in the east region are of the same length.
+The top's longest path to a slice pin is the candidate bus, about 300 um from the bus registers at
+the west end to the far taps, since the bus pins of the two east slices lie 260 to 298 um from the
+west edge. At about 1 ps per um of repeated M4 and M5 wire in the slow corner (a planning figure
+until the placement reports replace it) and 50 ps of clock-to-output, it takes about 350 ps of the
+top's 875 ps. The paths from the slice pins to the coalescer and the arbiter in the east region are
+of the same length.
 
 Clock tree
 ----------
@@ -389,10 +395,11 @@ Clock tree
 ``clk`` enters at the southwest corner. The trunk runs on M6 and M7 with strong buffers to the
 centre of the slice group, feeds the four slice clock pins there, and continues east to the top
 region and the AXI divider. The farthest top register, at the northeast corner of the area west of
-the strip, is about 355 + 195 = 550 um of route from the clock pin. At about 0.65 ps per um for the
-buffered trunk in the slow corner (again a planning figure) the trunk takes about 360 ps, and three
-buffer levels of local distribution about 120 ps, so that register is reached in 460 to 540 ps
-against the 595 ps limit. The margin is thin and is watched from the first clock tree on.
+the strip (386.9, 213.8 um), is about 385 + 214 = 600 um of route from the clock pin at x = 2.0 um.
+At about 0.65 ps per um for the buffered trunk in the slow corner (again a planning figure) the
+trunk takes about 390 ps, and three buffer levels of local distribution about 120 ps, so that
+register is reached in 470 to 550 ps against the 595 ps limit. The margin is thin and is watched
+from the first clock tree on.
 
 =====================================  ================  ===============
 Sink                                   Insertion target  Limit
@@ -433,9 +440,10 @@ the workload's power), 1.43% of the 3% in all.
 Cells and layers
 ================
 
-At most 28% of the cells at each level may be SLVT, about 7,000 in a slice of 25,000 and 4,200 in
-the top. Synthesis maps to RVT and LVT and uses SLVT only where a path fails otherwise, such as the
-distance loop and the merger's compare, and the share is measured at each level.
+At most 28% of the cells at each level may be SLVT, about 8,300 of the slice's 29,682 cells and
+8,800 of the top's 31,482. Synthesis maps to RVT and LVT and uses SLVT only where a path fails
+otherwise, such as the distance loop and the merger's compare, and the share is measured at each
+level.
 
 =========  ===============  =======================================
 Level      Signal layers    Power
@@ -467,14 +475,40 @@ last candidate.
 Late change
 ===========
 
-After the base signs off, a strip of 39.5 um (one tenth of the width) leaves along the whole east
-edge. The narrow outline is 355.5 x 198 um and its east region 79 um wide, which the base already
-uses for all its macros and registers. The slice databases are reused as they are. The top netlist
-stays frozen apart from buffering and repair and is proved equivalent to the base. North, south and
-west pins keep their exact positions, and east pins keep their order and spacing, shifted west by
-39.5 um. Only the buffers between the any-hit registers and the east pins and the power straps in
-the strip change. The narrow outline has its own sign-off configuration with the same limits and a
-frozen table, and a pin comparison shows the three kept edges identical.
+After the base signs off, a strip along the whole east edge leaves the outline. We take 43.2 um,
+the tenth of the width rounded up to the die grid, which gives the narrow die of 386.64 x 214.92 um
+derived under Sizes. The base was laid out for this. No cell stands in its strip, and the bin
+register files, the any-hit registers and their port buffers stand against the strip's west edge.
+No north or south pin lies east of 319.7 um in the base's final layout, so none of them has to
+move.
+
+The narrow outline will be an ECO on the base's routed top database, with its scripts in ``eco/``
+and its own build folder ``build/hau_top_narrow``. The base's RTL, scripts and database stay as they
+are, so make still rebuilds the base. The ECO will do the following, in this order:
+
+1. Cut the die at x = 386.64 um and the core at 385.56 um, and end the rows of the east region 24
+   sites earlier, at the new core edge. Filler cells are taken out first and put back after
+   routing.
+2. Move the four bin register files west by 1.296 um (24 sites), so that their east edge at
+   385.550 um lies inside the narrow core, and move their west keep-outs and their own supply
+   straps with them. The launcher's any-hit registers and port buffers next to them are legalised
+   west by the same small amount.
+3. Move the east pins west by exactly 43.2 um, keeping their order, layers, widths and spacing.
+   The north, south and west pins stay where they are.
+4. Draw the supply grid again on the narrow core with the base's grid script. It derives every
+   pitch and offset from the slices and the core's southwest corner, which do not move, so west of
+   the strip the new grid lies on the old one. The four VDD and four VSS straps on M9 east of
+   385.56 um go with the strip, which leaves 36 of each as supply pins.
+5. Route the top again from global routing on, in the flow's own stages. The any-hit nets become
+   about 43 um shorter.
+6. Repair timing with buffering and sizing only, with a hold target at least that of the base
+   (10 ps in the flow's settings), and write the final database, netlist, parasitics and GDS.
+
+The top netlist stays frozen apart from buffering and repair, and it will be proved equivalent to
+the base's final netlist. The slice databases and views are reused unchanged. The narrow outline
+gets its own sign-off configuration, ``signoff/hau_top_narrow.toml``, with the same limits and a
+``[frozen]`` table that keeps the logic and the pin order. A pin comparison of the two outlines
+must show the north, south and west pins identical and every east pin moved by exactly 43.2 um.
 
 Status
 ======
@@ -482,5 +516,5 @@ Status
 The RTL is frozen at commit ef0cf10, the last commit that changed ``rtl/``. Both levels have been
 synthesized, placed, routed and run through the full sign-off with it, and no report, review
 finding or failing test calls for a further change. A later RTL change needs a reason from one of
-those, and is recorded with it. The sizes and margins above are the plan's; the measured figures stand in the README and
-in ``runs/``.
+those, and is recorded with it. The late change above is planned and not yet built. The sizes and
+margins above are the plan's, and the measured figures stand in the README and in ``runs/``.

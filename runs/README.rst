@@ -21,3 +21,4 @@ Records
 - `Top row channel: routing overflow <2026-12-24-top-channel.rst>`_
 - `Top routing and first sign-off <2026-12-24-top-route.rst>`_
 - `Second pass: pin access, top grid, clock balance <2026-12-24-second-pass.rst>`_
+- `Top hold at FF: the opret_tag[4] path <2026-12-24-top-hold-path.rst>`_
