@@ -28,6 +28,7 @@ define content_stamp
 endef
 
 include tools/tools.mk
+include tools/equivalence.mk
 -include tools/orfs.mk
 -include model/model.mk
 
@@ -152,3 +153,58 @@ check-scan-bad:
 	@grep -q "chain [0-9]*: [0-9]* of [0-9]* bits wrong" $(OWN)/scan-bad-enable/scan.txt \
 	  || { echo "The scan check failed, but not in the shift"; exit 1; }
 	@echo "The scan check refused the cut link and the flop that does not shift, as it must"
+
+# Pin files of the top's two outlines, and the narrow outline's pins against the base
+.PHONY: check-pins check-pins-bad
+PIN_WRITER := signoff/write_pins.tcl
+PIN_COMPARE := signoff/compare_pins.tcl
+TOP_PINS := $(BUILD)/hau_top/final/hau_top.pins
+NARROW_PINS := $(BUILD)/hau_top_narrow/final/hau_top_narrow.pins
+PINS_BAD := $(OWN)/pins-bad
+
+$(BUILD)/hau_top/final/hau_top.pins: $(BUILD)/hau_top/final/final.def $(PIN_WRITER)
+	tclsh $(PIN_WRITER) $< $@
+
+$(BUILD)/hau_top_narrow/final/hau_top_narrow.pins: $(BUILD)/hau_top_narrow/final/final.def $(PIN_WRITER)
+	tclsh $(PIN_WRITER) $< $@
+
+check-pins: $(TOP_PINS) $(NARROW_PINS)
+	@mkdir -p $(OWN)
+	@failed=0; \
+	tclsh $(PIN_COMPARE) $(TOP_PINS) $(NARROW_PINS) $(NARROW_STRIP_UM) | tee $(OWN)/pins.txt || failed=1; \
+	for pair in views/hau_top.pins:$(TOP_PINS) views/hau_top_narrow.pins:$(NARROW_PINS); do \
+	  committed=$${pair%%:*}; built=$${pair#*:}; \
+	  if [ ! -f $$committed ]; then echo "$$committed is not committed"; failed=1; \
+	  elif ! cmp -s $$committed $$built; then echo "$$committed differs from $$built"; failed=1; fi; \
+	done; \
+	if [ $$failed != 0 ]; then echo "The pin check failed"; exit 1; fi; \
+	echo "The narrow outline keeps the base's pins, and the committed pin files are current"
+
+check-pins-bad: $(TOP_PINS) $(NARROW_PINS)
+	@mkdir -p $(PINS_BAD)
+	tclsh tests/cases/pins_break_narrow.tcl $(NARROW_PINS) $(PINS_BAD)/north.pins north
+	@if tclsh $(PIN_COMPARE) $(TOP_PINS) $(PINS_BAD)/north.pins $(NARROW_STRIP_UM) > $(PINS_BAD)/north.txt; then \
+	  echo "The pin comparison passed a north pin moved by one track"; exit 1; fi
+	@grep -q "^FAIL: north pin .* differs: base " $(PINS_BAD)/north.txt \
+	  || { echo "The pin comparison failed, but not on the moved north pin"; exit 1; }
+	tclsh tests/cases/pins_break_narrow.tcl $(NARROW_PINS) $(PINS_BAD)/swap.pins swap
+	@if tclsh $(PIN_COMPARE) $(TOP_PINS) $(PINS_BAD)/swap.pins $(NARROW_STRIP_UM) > $(PINS_BAD)/swap.txt; then \
+	  echo "The pin comparison passed two swapped east pins"; exit 1; fi
+	@grep -q "^FAIL: east order differs at pin " $(PINS_BAD)/swap.txt \
+	  || { echo "The pin comparison failed, but not on the east order"; exit 1; }
+	tclsh tests/cases/pins_break_narrow.tcl $(NARROW_PINS) $(PINS_BAD)/east.pins east
+	@if tclsh $(PIN_COMPARE) $(TOP_PINS) $(PINS_BAD)/east.pins $(NARROW_STRIP_UM) > $(PINS_BAD)/east.txt; then \
+	  echo "The pin comparison passed an east pin with its own shift"; exit 1; fi
+	@grep -q "^FAIL: east pins moved by 2 different shifts in x" $(PINS_BAD)/east.txt \
+	  || { echo "The pin comparison failed, but not on the east shift"; exit 1; }
+	@for fault in no_section unparsed_entry count_short; do \
+	  if tclsh $(PIN_WRITER) tests/cases/pins_$$fault.def $(PINS_BAD)/$$fault.pins 2> $(PINS_BAD)/$$fault.txt; then \
+	    echo "The pin writer passed tests/cases/pins_$$fault.def"; exit 1; fi; \
+	done
+	@grep -q "no PINS section" $(PINS_BAD)/no_section.txt \
+	  || { echo "The pin writer failed, but not on the missing PINS section"; exit 1; }
+	@grep -q "pin opreq_valid: unparsed placement" $(PINS_BAD)/unparsed_entry.txt \
+	  || { echo "The pin writer failed, but not on the unparsed pin"; exit 1; }
+	@grep -q "the PINS count line says 3, the section holds 2 pins" $(PINS_BAD)/count_short.txt \
+	  || { echo "The pin writer failed, but not on the pin count"; exit 1; }
+	@echo "The pin comparison refused the moved north pin, the swapped and the shifted east pin, and the pin writer each broken DEF, as they must"
