@@ -293,3 +293,63 @@ handoff: views-top views-slice
 	cp $(SLICE_FINAL)/final.spef $(HANDOFF)/hau_slice.spef
 	cp $(SLICE_VIEWS)/hau_slice.lef $(SLICE_VIEWS)/hau_slice_ss.lib $(SLICE_VIEWS)/hau_slice_tt.lib $(SLICE_VIEWS)/hau_slice_ff.lib $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# Narrow outline, an ECO on the base's routed top in a build folder of its own. Each ECO stage
+# writes its database; the flow's own stages take it from the global route on.
+include eco/settings.mk
+.PHONY: narrow-outline narrow-place narrow-grid narrow-global-route narrow-route narrow-repair narrow-final
+NARROW = $(BUILD)/hau_top_narrow
+NARROW_RESULTS = $(abspath $(NARROW))/results
+orfs_narrow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/hau_top/config.mk) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
+  SYNTH_DIR=$(call layout_home,hau_top)/synth \
+  WORK_HOME=$(abspath $(NARROW)) \
+  LOG_DIR=$(abspath $(NARROW))/logs \
+  OBJECTS_DIR=$(abspath $(NARROW))/objects \
+  REPORTS_DIR=$(abspath $(NARROW))/reports \
+  RESULTS_DIR=$(NARROW_RESULTS) \
+  -o $(NARROW_RESULTS)/1_2_yosys.v -o $(NARROW_RESULTS)/1_2_yosys.sdc
+
+narrow_stage = $(orfs_narrow) run RUN_SCRIPT=$(abspath eco/$(1).tcl) RUN_LOG_NAME_STEM=eco_$(1)
+
+# A stage runs again when the content of its script, the settings or its input database changes
+define narrow_step
+$(NARROW)/stamps/$(1): FORCE
+	$$(call content_stamp,eco/$(1).tcl eco/settings.mk $(3),true)
+
+$(NARROW_RESULTS)/$(2): $(NARROW)/stamps/$(1)
+	@mkdir -p $(NARROW_RESULTS)
+	$$(call narrow_stage,$(1))
+	@test -f $$@
+endef
+
+$(eval $(call narrow_step,outline,eco_1_outline.odb,$(NARROW_BASE_ODB)))
+$(eval $(call narrow_step,place,eco_2_place.odb,$(NARROW_RESULTS)/eco_1_outline.odb))
+$(eval $(call narrow_step,grid,eco_3_grid.odb,$(NARROW_RESULTS)/eco_2_place.odb flow/hau_top/pdn.tcl flow/check_supply.tcl))
+$(eval $(call narrow_step,global_route,5_1_grt.odb,$(NARROW_RESULTS)/eco_3_grid.odb $(NARROW_BASE_RESULTS)/5_1_grt.sdc))
+
+narrow-outline: $(NARROW_RESULTS)/eco_1_outline.odb
+narrow-place: $(NARROW_RESULTS)/eco_2_place.odb
+narrow-grid: $(NARROW_RESULTS)/eco_3_grid.odb
+narrow-global-route: $(NARROW_RESULTS)/5_1_grt.odb
+
+# Detailed route of the changed nets, by the flow's own stage; the kept wires stay
+narrow-route: $(NARROW_RESULTS)/5_2_route.odb
+
+$(NARROW_RESULTS)/5_2_route.odb: $(NARROW_RESULTS)/5_1_grt.odb
+	$(orfs_narrow) do-5_2_route
+
+$(eval $(call narrow_step,repair,5_route.odb,$(NARROW_RESULTS)/5_2_route.odb))
+narrow-repair: $(NARROW_RESULTS)/5_route.odb
+
+# Final database, netlist, parasitics and GDS by the flow's own steps, as for the base
+NARROW_FINAL = $(NARROW)/final
+
+narrow-final: $(NARROW_RESULTS)/5_route.odb
+	$(orfs_narrow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(orfs_narrow) do-gds
+	@mkdir -p $(NARROW_FINAL)
+	@for kind in def gds v spef; do \
+	  cmp -s $(NARROW_RESULTS)/6_final.$$kind $(NARROW_FINAL)/final.$$kind || cp $(NARROW_RESULTS)/6_final.$$kind $(NARROW_FINAL)/final.$$kind; \
+	done
