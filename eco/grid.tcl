@@ -4,8 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/eco_2_place.odb
 
 # The base grid and its M9 pins go. The script derives every pitch and offset from the slices and
-# the core's south-west corner, which have not moved, so west of the bins the new grid lies on
-# the old one.
+# the core's south-west corner, which have not moved, so west of the bins the new grid lies on the
+# old one. Only at the south and north ends of the column channel does it leave out six short VDD
+# stubs (M3 to M6), where repair buffers and taps now stand; the rails there stay joined.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
