@@ -8,7 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_CORES := 4
 
 .PHONY: floorplan-slice place-slice place-top floorplan-top views-slice check-floorplan check-floorplan-bad picture-slice \
-  picture-top channel-top
+  picture-top channel-top check-floorplan-bad-narrow
 
 layout_home = $(abspath $(BUILD))/$(1)
 layout_results = $(call layout_home,$(1))/results
@@ -169,11 +169,26 @@ picture-top:
 	klayout -zz -r flow/picture.py -rd def=$(BUILD)/hau_top/place/placed.def -rd png=$(BUILD)/hau_top/place/placed.png \
 	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off
 
-# Use of the row channel between the slice rows, and routing congestion after a global route
+# Use of the row channel between the slice rows, and routing congestion after a global route, for
+# each outline. The narrow outline has no placed database of its own, so its final one is read and
+# its fillers are left out.
+channel_out = $(BUILD)/$(1)/$(if $(filter hau_top,$(1)),place,channel)
+channel_def = $(if $(filter hau_top,$(1)),$(BUILD)/hau_top/place/placed.def,$(BUILD)/$(1)/final/final.def)
+channel_session = $(if $(filter hau_top,$(1)),$(call orfs,hau_top),$(orfs_narrow) CHANNEL_STAGE=6_final) \
+  run RUN_SCRIPT=$(abspath flow/report_channel.tcl) RUN_LOG_NAME_STEM=channel \
+  LAYOUT_OUT=$(abspath $(call channel_out,$(1))) LAYOUT_MARK=$(abspath $(BUILD))/$(1)/channel.passed
+
 channel-top:
-	$(call layout_script,hau_top,flow/report_channel.tcl,channel)
-	klayout -zz -r flow/picture.py -rd def=$(BUILD)/hau_top/place/placed.def -rd png=$(BUILD)/hau_top/place/congestion.png \
-	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off -rd congestion=$(BUILD)/hau_top/place/congestion.rpt
+	@failed=""; \
+	$(foreach outline,$(TOP_OUTLINES),\
+	  rm -f $(BUILD)/$(outline)/channel.passed; \
+	  $(call channel_session,$(outline)) > /dev/null; \
+	  if [ -f $(BUILD)/$(outline)/channel.passed ] && klayout -zz -r flow/picture.py -rd def=$(call channel_def,$(outline)) \
+	      -rd png=$(call channel_out,$(outline))/congestion.png -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" \
+	      -rd supply=off -rd congestion=$(call channel_out,$(outline))/congestion.rpt; then \
+	    sed -n "1p" $(call channel_out,$(outline))/channel.txt | sed "s/^/$(outline) /"; \
+	  else failed="$$failed $(outline)"; fi;) \
+	if [ -n "$$failed" ]; then echo "The channel report failed:$$failed"; exit 1; fi
 
 # Top from the clock tree to GDS, on six threads, after the placement is brought up to date. A
 # stage whose hook scripts changed loses its database.
@@ -211,14 +226,30 @@ final-top: route-top
 	  cmp -s $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind || cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind; \
 	done
 
-# Floorplan check on both placed levels, and once on a broken floorplan that it must refuse
+# Floorplan check on both placed levels and on the narrow outline's final DEF against the base's,
+# and once on each broken floorplan that it must refuse
 FLOORPLAN_CHECK = $(LAYPNR) -no_init -threads $(LAYOUT_CORES) -exit signoff/check_floorplan.tcl
+FLOORPLAN = $(BUILD)/own/floorplan
 
 check-floorplan:
-	FLOORPLAN_DEF=$(BUILD)/hau_slice/place/placed.def FLOORPLAN_LEVEL=hau_slice $(FLOORPLAN_CHECK)
-	@if [ -f $(BUILD)/hau_top/place/placed.def ]; then \
-	  FLOORPLAN_DEF=$(BUILD)/hau_top/place/placed.def FLOORPLAN_LEVEL=hau_top $(FLOORPLAN_CHECK); \
-	else echo "hau_top is not placed yet: its floorplan is not checked"; fi
+	@mkdir -p $(FLOORPLAN)
+	@failed=""; \
+	checked=hau_slice; \
+	FLOORPLAN_DEF=$(BUILD)/hau_slice/place/placed.def FLOORPLAN_LEVEL=hau_slice $(FLOORPLAN_CHECK) \
+	  > $(FLOORPLAN)/hau_slice.txt 2>&1 || failed="$$failed hau_slice"; \
+	if [ -f $(BUILD)/hau_top/place/placed.def ]; then \
+	  checked="$$checked hau_top"; \
+	  FLOORPLAN_DEF=$(BUILD)/hau_top/place/placed.def FLOORPLAN_LEVEL=hau_top $(FLOORPLAN_CHECK) \
+	    > $(FLOORPLAN)/hau_top.txt 2>&1 || failed="$$failed hau_top"; \
+	else echo "hau_top is not placed yet: its floorplan is not checked"; fi; \
+	$(if $(filter hau_top_narrow,$(TOP_OUTLINES)),\
+	  checked="$$checked hau_top_narrow"; \
+	  FLOORPLAN_DEF=$(NARROW_FINAL)/final.def FLOORPLAN_BASE_DEF=$(TOP_FINAL)/final.def FLOORPLAN_LEVEL=hau_top_narrow \
+	    $(FLOORPLAN_CHECK) > $(FLOORPLAN)/hau_top_narrow.txt 2>&1 || failed="$$failed hau_top_narrow";) \
+	for level in $$checked; do \
+	  grep -h -E "^(utilization|outline|row channel|column channel|FAIL|Floorplan check)" $(FLOORPLAN)/$$level.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Floorplan check failed:$$failed (reports in $(FLOORPLAN))"; exit 1; fi
 
 check-floorplan-bad:
 	GOOD_DEF=$(BUILD)/hau_slice/place/placed.def BAD_DEF=$(BUILD)/hau_slice/place/pin_on_west.def \
@@ -230,6 +261,21 @@ check-floorplan-bad:
 	@grep -q "FAIL pins: bus0_data\[0\] lies on the west edge" $(BUILD)/hau_slice/place/pin_on_west.check \
 	  || { echo "The floorplan check failed, but not on the moved pin"; exit 1; }
 	@echo "The floorplan check refused the moved pin, as it must"
+	@$(if $(filter hau_top_narrow,$(TOP_OUTLINES)),$(MAKE) --no-print-directory check-floorplan-bad-narrow,\
+	  echo "The narrow outline has no final files: its floorplan rules are not tried on a bad input")
+
+# The narrow outline's final DEF with its die one grid step wider, as if the ECO had cut too little
+check-floorplan-bad-narrow:
+	@mkdir -p $(FLOORPLAN)/bad
+	python3 tests/cases/narrow_die_wide.py $(NARROW_FINAL)/final.def $(FLOORPLAN)/bad/die_wide.def $(NARROW_DIE_GRID_UM)
+	@if FLOORPLAN_DEF=$(FLOORPLAN)/bad/die_wide.def FLOORPLAN_BASE_DEF=$(TOP_FINAL)/final.def FLOORPLAN_LEVEL=hau_top_narrow \
+	    $(FLOORPLAN_CHECK) > $(FLOORPLAN)/bad/die_wide.check 2>&1; then \
+	  echo "The floorplan check passed a narrow die one grid step too wide"; exit 1; fi
+	@grep "FAIL" $(FLOORPLAN)/bad/die_wide.check | head -n 3
+	@grep -q "FAIL outline: die is (0.000 0.000) to ([0-9.]* 214.920) um, the base less the east strip gives" \
+	    $(FLOORPLAN)/bad/die_wide.check \
+	  || { echo "The floorplan check failed, but not on the narrow die"; exit 1; }
+	@echo "The floorplan check refused the narrow die one grid step too wide, as it must"
 
 # Flat timing of the top with the four routed slices, one corner and one mode a session. Each
 # session writes its report, which ends in PASS only where every check met its limit.
@@ -237,62 +283,91 @@ check-floorplan-bad:
 FLAT = $(BUILD)/own/flat
 flat_session = $(call orfs,hau_slice) run RUN_SCRIPT=$(abspath signoff/flat_timing.tcl) \
   RUN_LOG_NAME_STEM=flat_$(1)-$(2) LOG_DIR=$(abspath $(3)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-  FLAT_TOP_NETLIST=$(abspath $(TOP_FINAL))/final.v FLAT_TOP_SPEF=$(abspath $(TOP_FINAL))/final.spef \
+  FLAT_TOP_NETLIST=$(abspath $(5))/final.v FLAT_TOP_SPEF=$(abspath $(5))/final.spef \
   FLAT_SLICE_NETLIST=$(abspath $(SLICE_FINAL))/final.v FLAT_SLICE_SPEF=$(abspath $(4)) \
   FLAT_SDC=$(abspath constraints/hau_top.$(1).sdc) FLAT_REPORT=$(abspath $(3))/$(1)-$(2).txt > /dev/null
 
 check-flat:
-	@mkdir -p $(FLAT)
 	@failed=""; \
-	for mode in func shift; do for corner in slow fast; do \
-	  rm -f $(FLAT)/$$mode-$$corner.txt; \
-	  $(call flat_session,$${mode},$${corner},$(FLAT),$(SLICE_FINAL)/final.spef); \
-	  if [ "$$(tail -n 1 $(FLAT)/$$mode-$$corner.txt 2>/dev/null)" != PASS ]; then failed="$$failed $$mode-$$corner"; fi; \
-	  grep -h -E "^(setup|hold|clk_)" $(FLAT)/$$mode-$$corner.txt 2>/dev/null | sed "s/^/$$mode $$corner: /"; \
-	done; done; \
+	for outline in $(TOP_OUTLINES); do \
+	  mkdir -p $(FLAT)/$$outline; \
+	  for mode in func shift; do for corner in slow fast; do \
+	    report=$(FLAT)/$$outline/$$mode-$$corner.txt; \
+	    rm -f $$report; \
+	    $(call flat_session,$${mode},$${corner},$(FLAT)/$${outline},$(SLICE_FINAL)/final.spef,$(BUILD)/$${outline}/final); \
+	    if [ "$$(tail -n 1 $$report 2>/dev/null)" != PASS ]; then failed="$$failed $$outline/$$mode-$$corner"; fi; \
+	    grep -h -E "^(setup|hold|clk_)" $$report 2>/dev/null | sed "s/^/$$outline $$mode $$corner: /"; \
+	  done; done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "Flat timing failed:$$failed (reports in $(FLAT))"; exit 1; fi; \
-	echo "Flat timing passed in both modes at both corners"
+	echo "Flat timing passed in both modes at both corners on $(strip $(TOP_OUTLINES))"
 
 # A slice whose clock wires have eight times their resistance must fail on insertion or skew
 check-flat-bad:
 	@mkdir -p $(FLAT)/bad
 	python3 tests/cases/spef_slow_clock.py $(SLICE_FINAL)/final.spef $(FLAT)/bad/slice.spef 8
 	@rm -f $(FLAT)/bad/func-slow.txt
-	@$(call flat_session,func,slow,$(FLAT)/bad,$(FLAT)/bad/slice.spef); \
+	@$(call flat_session,func,slow,$(FLAT)/bad,$(FLAT)/bad/slice.spef,$(TOP_FINAL)); \
 	if [ "$$(tail -n 1 $(FLAT)/bad/func-slow.txt 2>/dev/null)" = PASS ]; then \
 	  echo "Flat timing passed a slice with slow clock wires"; exit 1; fi
 	@grep -q -E "^FAIL: .*clk_core (insertion|skew)" $(FLAT)/bad/func-slow.txt \
 	  || { echo "Flat timing failed, but not on the clock"; exit 1; }
 	@echo "Flat timing refused a slice with slow clock wires, as it must"
 
-# Views of the routed top for the chip, one corner a session as for the slice, and the hand-off set
-.PHONY: views-top handoff
+# Views of each routed top outline for the chip, one corner a session as for the slice, and the
+# hand-off set of both outlines and the slice
+.PHONY: views-top views-narrow handoff
 TOP_VIEWS = $(BUILD)/hau_top/views
+NARROW_VIEWS = $(BUILD)/hau_top_narrow/views
 HANDOFF = $(BUILD)/handoff
 
-views-top: final-top
-	@mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell $(TOP_RESULTS)/1_2_yosys.sdc > $(TOP_VIEWS)/views.sdc
+# Timing views and abstract of one top outline: its flow call and its views folder. Each session
+# also writes the outline's extracted parasitics for its corner.
+define top_views
+	@mkdir -p $(2)
+	grep -v set_driving_cell $(TOP_RESULTS)/1_2_yosys.sdc > $(2)/views.sdc
 	@for view in slow:ss fast:ff typical:tt; do \
-	  $(call orfs,hau_top) run RUN_SCRIPT=$(abspath flow/write_routed_views.tcl) RUN_LOG_NAME_STEM=views_$${view##*:} \
-	    CORNERS=$${view%%:*} VIEW_TAG=$${view##*:} VIEW_SOURCE=6_final.odb VIEW_SDC=$(abspath $(TOP_VIEWS))/views.sdc \
-	    LAYOUT_OUT=$(abspath $(TOP_VIEWS)) LAYOUT_MARK=$(abspath $(TOP_VIEWS))/$${view##*:}.passed > /dev/null \
-	    && test -f $(TOP_VIEWS)/$${view##*:}.passed || { echo "The $${view##*:} view of hau_top failed"; exit 1; }; \
-	  rm -f $(TOP_VIEWS)/$${view##*:}.passed; \
+	  $(1) run RUN_SCRIPT=$(abspath flow/write_routed_views.tcl) RUN_LOG_NAME_STEM=views_$${view##*:} \
+	    CORNERS=$${view%%:*} VIEW_TAG=$${view##*:} VIEW_SOURCE=6_final.odb VIEW_SDC=$(abspath $(2))/views.sdc \
+	    LAYOUT_OUT=$(abspath $(2)) LAYOUT_MARK=$(abspath $(2))/$${view##*:}.passed > /dev/null \
+	    && test -f $(2)/$${view##*:}.passed || { echo "The $${view##*:} view of $(2) failed"; exit 1; }; \
+	  rm -f $(2)/$${view##*:}.passed; \
 	done
-	@ls $(TOP_VIEWS)
+	@ls $(2)
+endef
 
-handoff: views-top views-slice
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_FINAL)/final.gds $(HANDOFF)/hau_top.gds
-	cp $(TOP_FINAL)/final.v $(HANDOFF)/hau_top.v
-	cp $(TOP_FINAL)/final.spef $(HANDOFF)/hau_top.spef
-	cp $(TOP_VIEWS)/hau_top.lef $(TOP_VIEWS)/hau_top_ss.lib $(TOP_VIEWS)/hau_top_tt.lib $(TOP_VIEWS)/hau_top_ff.lib $(HANDOFF)/
-	cp constraints/hau_top.func.sdc constraints/hau_top.shift.sdc $(HANDOFF)/
-	cp $(SLICE_FINAL)/final.v $(HANDOFF)/hau_slice.v
-	cp $(SLICE_FINAL)/final.spef $(HANDOFF)/hau_slice.spef
-	cp $(SLICE_VIEWS)/hau_slice.lef $(SLICE_VIEWS)/hau_slice_ss.lib $(SLICE_VIEWS)/hau_slice_tt.lib $(SLICE_VIEWS)/hau_slice_ff.lib $(HANDOFF)/
-	@ls $(HANDOFF)
+views-top: final-top
+	$(call top_views,$(call orfs,hau_top),$(TOP_VIEWS))
+
+views-narrow: narrow-final
+	$(call top_views,$(orfs_narrow),$(NARROW_VIEWS))
+
+# Hand-off set of one top outline: database, GDS, abstract, Liberty and parasitics for each
+# corner, netlist, constraints of each mode and the pin file
+define top_handoff
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/results/6_final.odb $(HANDOFF)/$(1)/hau_top.odb
+	cp $(2)/final/final.gds $(HANDOFF)/$(1)/hau_top.gds
+	cp $(2)/final/final.v $(HANDOFF)/$(1)/hau_top.v
+	cp $(2)/final/$(1).pins $(HANDOFF)/$(1)/hau_top.pins
+	cp $(2)/views/hau_top.lef $(2)/views/hau_top_ss.lib $(2)/views/hau_top_tt.lib $(2)/views/hau_top_ff.lib \
+	  $(HANDOFF)/$(1)/
+	for corner in ss tt ff; do cp $(2)/objects/views_$$corner.spef $(HANDOFF)/$(1)/hau_top_$$corner.spef; done
+	cp constraints/hau_top.func.sdc constraints/hau_top.shift.sdc $(HANDOFF)/$(1)/
+endef
+
+handoff: views-top views-narrow views-slice $(TOP_PINS) $(NARROW_PINS)
+	@rm -rf $(HANDOFF)
+	$(call top_handoff,hau_top,$(BUILD)/hau_top)
+	$(call top_handoff,hau_top_narrow,$(BUILD)/hau_top_narrow)
+	@mkdir -p $(HANDOFF)/hau_slice
+	cp $(SLICE_FINAL)/final.gds $(HANDOFF)/hau_slice/hau_slice.gds
+	cp $(SLICE_FINAL)/final.v $(HANDOFF)/hau_slice/hau_slice.v
+	cp $(SLICE_VIEWS)/hau_slice.lef $(SLICE_VIEWS)/hau_slice_ss.lib $(SLICE_VIEWS)/hau_slice_tt.lib \
+	  $(SLICE_VIEWS)/hau_slice_ff.lib $(HANDOFF)/hau_slice/
+	for corner in ss tt ff; do \
+	  cp $(BUILD)/hau_slice/objects/views_$$corner.spef $(HANDOFF)/hau_slice/hau_slice_$$corner.spef; done
+	@find $(HANDOFF) -type f | sort
 
 # Narrow outline, an ECO on the base's routed top in a build folder of its own. Each ECO stage
 # writes its database; the flow's own stages take it from the global route on.
