@@ -29,3 +29,18 @@ hau_top,setup_slack_ns,0.071636
 hau_top,synth_cells,31497
 hau_top,timed_endpoints,30814
 hau_top,wire_length_um,678001
+hau_top_narrow,bench_candidates_per_1000_cycles,1994
+hau_top_narrow,bench_cycles,2827
+hau_top_narrow,bench_slice_retirements_per_1000_cycles,1000
+hau_top_narrow,cell_area_um2,5884.11
+hau_top_narrow,core_area_um2,81802
+hau_top_narrow,die_area_um2,83096.7
+hau_top_narrow,excepted_endpoints,0
+hau_top_narrow,exceptions,2
+hau_top_narrow,hold_slack_ns,0.01031
+hau_top_narrow,period_ns,1.25
+hau_top_narrow,power_mw,187.962
+hau_top_narrow,setup_slack_ns,0.071682
+hau_top_narrow,synth_cells,31497
+hau_top_narrow,timed_endpoints,30814
+hau_top_narrow,wire_length_um,674070
