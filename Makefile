@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 4
+# --release for a release run
+SIGNOFF_FLAGS ?=
 
 .DELETE_ON_ERROR:
 .PHONY: all FORCE synth-slice synth-top equivalence-slice early early-slice early-top test ci signoff
@@ -69,31 +71,38 @@ ci:
 signoff:
 	$(MAKE) final-slice views-slice
 	@failed=""; \
-	$(SIGNOFF) run signoff/hau_slice.toml -j $(SIGNOFF_JOBS) || failed="$$failed hau_slice"; \
-	$(MAKE) final-top || exit 1; \
-	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed hau_top"; \
+	$(SIGNOFF) run signoff/hau_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed hau_slice"; \
+	$(MAKE) final-top $(TOP_PINS) || exit 1; \
+	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed hau_top"; \
+	$(MAKE) narrow-final $(NARROW_PINS) || exit 1; \
+	$(SIGNOFF) run signoff/hau_top_narrow.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed hau_top_narrow"; \
+	$(MAKE) --no-print-directory equivalence-narrow || failed="$$failed equivalence-narrow"; \
+	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
 	$(MAKE) --no-print-directory check-own || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off passed at both levels, with the own checks"
+	echo "Sign-off passed at every level of both outlines, with the narrow outline's equivalence and pins and the own checks"
 
 # Own sign-off checks
 OWN := $(BUILD)/own
 SLICE_NETLIST := $(BUILD)/hau_slice/final/final.v
-TOP_NETLIST := $(BUILD)/hau_top/final/final.v
 last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/place/placed.v $(BUILD)/$(1)/synth/synth.v) $(BUILD)/$(1)/final/final.v)
 
+# Outlines of the top whose layout the checks read: the base, and the narrow outline as soon as any
+# of its final files exists, so that a missing one fails rather than drops the outline
+TOP_OUTLINES ?= hau_top $(if $(wildcard $(BUILD)/hau_top_narrow/final/final.*),hau_top_narrow)
+
 .PHONY: check-own check-own-bad check-reset check-vt check-scan check-scan-slice \
-  check-scan-top check-reset-bad check-vt-bad check-scan-bad
+  check-scan-top check-reset-bad check-vt-bad check-scan-bad check-ir-split check-ir-split-bad
 
 check-own:
 	@failed=""; \
-	for target in check-reset check-vt check-scan check-flat check-floorplan; do \
+	for target in check-reset check-vt check-scan check-flat check-floorplan check-ir-split; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
 
-check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad
+check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad
 
 # Four-state reset, on the RTL and with the routed slice netlist in the top's RTL
 check-reset:
@@ -111,13 +120,16 @@ check-reset-bad:
 	  || { echo "The reset check failed, but not on chit_valid"; exit 1; }
 	@echo "The reset check refused chit_valid without its reset, as it must"
 
-# SLVT share of each level's last netlist
+# SLVT share of each level's last netlist, and of the narrow outline's final one
+top_netlist = $(if $(filter hau_top,$(1)),$(call last_netlist,hau_top),$(BUILD)/$(1)/final/final.v)
+
 check-vt:
 	@mkdir -p $(OWN)
-	@failed=0; \
-	python3 signoff/check_vt.py hau_slice $(call last_netlist,hau_slice) --report $(OWN)/vt-hau_slice.txt || failed=1; \
-	python3 signoff/check_vt.py hau_top $(call last_netlist,hau_top) --report $(OWN)/vt-hau_top.txt || failed=1; \
-	exit $$failed
+	@failed=""; \
+	python3 signoff/check_vt.py hau_slice $(call last_netlist,hau_slice) --report $(OWN)/vt-hau_slice.txt || failed="$$failed hau_slice"; \
+	$(foreach outline,$(TOP_OUTLINES),python3 signoff/check_vt.py hau_top $(call top_netlist,$(outline)) \
+	  --report $(OWN)/vt-$(outline).txt || failed="$$failed $(outline)";) \
+	if [ -n "$$failed" ]; then echo "SLVT share failed:$$failed"; exit 1; fi
 
 check-vt-bad:
 	@mkdir -p $(OWN)
@@ -138,7 +150,10 @@ check-scan-slice:
 	python3 signoff/check_scan.py hau_slice $(SLICE_NETLIST) --out $(OWN)/scan-hau_slice
 
 check-scan-top:
-	python3 signoff/check_scan.py hau_top $(TOP_NETLIST) --submodule $(SLICE_NETLIST) --out $(OWN)/scan-hau_top
+	@failed=""; \
+	$(foreach outline,$(TOP_OUTLINES),python3 signoff/check_scan.py hau_top $(BUILD)/$(outline)/final/final.v \
+	  --submodule $(SLICE_NETLIST) --out $(OWN)/scan-$(outline) || failed="$$failed $(outline)";) \
+	if [ -n "$$failed" ]; then echo "Scan shift failed:$$failed"; exit 1; fi
 
 check-scan-bad:
 	@mkdir -p $(OWN)/scan-bad-cut $(OWN)/scan-bad-enable
@@ -153,6 +168,33 @@ check-scan-bad:
 	@grep -q "chain [0-9]*: [0-9]* of [0-9]* bits wrong" $(OWN)/scan-bad-enable/scan.txt \
 	  || { echo "The scan check failed, but not in the shift"; exit 1; }
 	@echo "The scan check refused the cut link and the flop that does not shift, as it must"
+
+# Static IR drop of the slice and of each top outline added per rail, from full sign-off reports of
+# the layouts on disk. A report can be replaced by another run's, e.g.
+# make check-ir-split SIGNOFF_REPORT_hau_top=/path/report.json
+SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/hau_slice/report.json
+SIGNOFF_REPORT_hau_top ?= $(BUILD)/signoff/hau_top/report.json
+SIGNOFF_REPORT_hau_top_narrow ?= $(BUILD)/signoff/hau_top_narrow/report.json
+
+check-ir-split:
+	@mkdir -p $(OWN)
+	@failed=""; \
+	$(foreach outline,$(TOP_OUTLINES),python3 signoff/check_ir_split.py $(SLICE_SIGNOFF_REPORT) \
+	  $(or $(SIGNOFF_REPORT_$(outline)),$(BUILD)/signoff/$(outline)/report.json) --outline $(outline) \
+	  --slice-layout $(BUILD)/hau_slice/final/final.def --top-layout $(BUILD)/$(outline)/final/final.def \
+	  --report $(OWN)/ir-split-$(outline).txt || failed="$$failed $(outline)";) \
+	if [ -n "$$failed" ]; then echo "IR split failed:$$failed"; exit 1; fi
+
+# A top report with 2.5% on VDD, which the slice's drop takes over 3%
+check-ir-split-bad:
+	@mkdir -p $(OWN)
+	@if python3 signoff/check_ir_split.py $(SLICE_SIGNOFF_REPORT) tests/cases/ir_split_top_vdd_over.json \
+	    --report $(OWN)/ir-split-bad.txt > /dev/null; then \
+	  echo "The IR split passed a top with 2.5% on VDD"; exit 1; fi
+	@grep "IR SPLIT FAIL" $(OWN)/ir-split-bad.txt
+	@grep -q -E "^IR SPLIT FAIL: VDD: slice [0-9.]+% \+ top 2\.500% = [0-9.]+%, over 3%$$" $(OWN)/ir-split-bad.txt \
+	  || { echo "The IR split failed, but not on the VDD sum"; exit 1; }
+	@echo "The IR split refused a top with 2.5% on VDD, as it must"
 
 # Pin files of the top's two outlines, and the narrow outline's pins against the base
 .PHONY: check-pins check-pins-bad

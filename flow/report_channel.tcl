@@ -2,7 +2,8 @@
 # route finds there and over the whole die
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr { [env_var_exists_and_non_empty CHANNEL_STAGE] ? $::env(CHANNEL_STAGE) : "3_place" }]
+load_design $stage.odb $stage.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(LAYOUT_OUT)
@@ -44,12 +45,14 @@ foreach row [$block getRows] {
     set row_area [expr { $row_area + ($x_max - [$box xMin]) * double([$box dy]) }]
   }
 }
+# Filler and decap cells of a routed database are left out, so the figures match a placed one
+set fill_masters [lmap name $::env(FILL_CELLS) { [ord::get_db] findMaster $name }]
 set cell_area 0
 set kinds [dict create]
 set areas [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] } {
+  if { [$master isBlock] || $master in $fill_masters } {
     continue
   }
   set box [$inst getBBox]
@@ -84,7 +87,23 @@ foreach kind [lsort [dict keys $kinds]] {
   puts $report [format "%-40s %6d %8.1f" $kind [dict get $kinds $kind] [um2 [dict get $areas $kind]]]
 }
 
-# Global route, accepting overflow so that its places can be counted
+# Global route, accepting overflow so that its places can be counted. The signal wires of a routed
+# database are dropped first, in this session only, because the router would keep them as blockages
+# and leave their nets unrouted.
+set dropped 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+  $net clearGuides
+}
+if { $dropped > 0 } {
+  puts $report "\nsignal wires of $dropped nets dropped before the global route"
+}
 if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
   source $::env(FASTROUTE_TCL)
 } else {

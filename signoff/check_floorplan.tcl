@@ -2,6 +2,9 @@
 
 set level $::env(FLOORPLAN_LEVEL)
 set def_file $::env(FLOORPLAN_DEF)
+
+# The narrow outline is the top less its east strip, with the top's settings and limits
+set design [expr { $level eq "hau_top_narrow" ? "hau_top" : $level }]
 set platform [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]/platforms/asap7
 set failures {}
 set notes {}
@@ -18,21 +21,26 @@ proc read_settings { file } {
   close $channel
   return $settings
 }
-set settings [read_settings flow/$level/config.mk]
+set settings [read_settings flow/$design/config.mk]
+set settings_files flow/$design/config.mk
+if { $level eq "hau_top_narrow" } {
+  set settings [dict merge $settings [read_settings eco/settings.mk]]
+  lappend settings_files eco/settings.mk
+}
 proc setting { name } {
   if { ![dict exists $::settings $name] } {
-    puts "FAIL settings: flow/$::level/config.mk has no $name"
+    puts "FAIL settings: [join $::settings_files { and }] give no $name"
     exit 1
   }
   return [dict get $::settings $name]
 }
 
-set limits [open signoff/$level.limits.toml]
+set limits [open signoff/$design.limits.toml]
 set limit_text [read $limits]
 close $limits
 if { ![regexp {top_layer\s*=\s*"(M\d)"} $limit_text -> top_layer] ||
      ![regexp {top_supply_layer\s*=\s*"(M\d)"} $limit_text -> top_supply_layer] } {
-  puts "FAIL limits: signoff/$level.limits.toml gives no routing layers"
+  puts "FAIL limits: signoff/$design.limits.toml gives no routing layers"
   exit 1
 }
 
@@ -44,7 +52,7 @@ foreach vt {R L SL} {
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
   read_lef $platform/lef/$macro.lef
 }
-if { $level eq "hau_top" } {
+if { $design eq "hau_top" } {
   read_lef build/hau_slice/views/hau_slice.lef
 }
 read_def $def_file
@@ -83,9 +91,62 @@ if { [dict exists $settings TARGET_UTILIZATION] } {
   }
 }
 set aspect [expr { [$die dx] / double([$die dy]) }]
-set target_aspect [setting TARGET_ASPECT]
-if { abs($aspect / $target_aspect - 1.0) > 0.02 } {
-  lappend failures [format "aspect: width over height is %.3f, the plan is %s" $aspect $target_aspect]
+if { $level ne "hau_top_narrow" } {
+  set target_aspect [setting TARGET_ASPECT]
+  if { abs($aspect / $target_aspect - 1.0) > 0.02 } {
+    lappend failures [format "aspect: width over height is %.3f, the plan is %s" $aspect $target_aspect]
+  }
+}
+
+# Narrow outline: the base's die less the east strip, which is at least the base's keep-out and
+# whole steps of the die grid. The base die comes from the DIEAREA line of the base's DEF, because
+# one session holds one block.
+proc die_of_def { file } {
+  set channel [open $file]
+  set units ""
+  set area ""
+  while { [gets $channel line] >= 0 } {
+    regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> units
+    if { [regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $line -> x0 y0 x1 y1] } {
+      set area [list $x0 $y0 $x1 $y1]
+    }
+    if { $area ne "" || [regexp {^\s*(COMPONENTS|PINS|NETS)\s} $line] } {
+      break
+    }
+  }
+  close $channel
+  if { $units eq "" || $area eq "" } {
+    puts "FAIL outline: $file has no UNITS line or no rectangular DIEAREA line before its components"
+    exit 1
+  }
+  return [lmap value $area { expr { round($value * double($::dbu) / $units) } }]
+}
+if { $level eq "hau_top_narrow" } {
+  if { ![info exists ::env(FLOORPLAN_BASE_DEF)] || ![file exists $::env(FLOORPLAN_BASE_DEF)] } {
+    puts "FAIL outline: the base's DEF (FLOORPLAN_BASE_DEF) is needed for the narrow outline"
+    exit 1
+  }
+  lassign [die_of_def $::env(FLOORPLAN_BASE_DEF)] base_left base_bottom base_right base_top
+  set base_width [expr { $base_right - $base_left }]
+  set strip [expr { round([setting NARROW_STRIP_UM] * $dbu) }]
+  set die_grid [expr { round([setting NARROW_DIE_GRID_UM] * $dbu) }]
+  puts [format "outline %.3f x %.3f um, base %.3f x %.3f um, strip %s um" [expr { [$die dx] / double($dbu) }] \
+    [expr { [$die dy] / double($dbu) }] [expr { $base_width / double($dbu) }] \
+    [expr { ($base_top - $base_bottom) / double($dbu) }] [setting NARROW_STRIP_UM]]
+  if { [$die xMin] != $base_left || [$die yMin] != $base_bottom || [$die yMax] != $base_top
+       || [$die xMax] != $base_right - $strip } {
+    lappend failures [format "outline: die is (%s %s) to (%s %s) um, the base less the east strip gives (%s %s) to (%s %s) um" \
+      [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
+      [um $base_left] [um $base_bottom] [um [expr { $base_right - $strip }]] [um $base_top]]
+  }
+  if { $strip % $die_grid != 0 } {
+    lappend failures "outline: the strip of [setting NARROW_STRIP_UM] um is off the die grid of [setting NARROW_DIE_GRID_UM] um"
+  }
+  if { $strip < [setting EAST_KEEPOUT_FRACTION] * $base_width } {
+    lappend failures "outline: the strip of [setting NARROW_STRIP_UM] um is narrower than the base's keep-out"
+  }
+} else {
+  set base_width [$die dx]
 }
 
 # Pins: each port on the edge that its interface belongs to, on an allowed layer
@@ -179,8 +240,18 @@ foreach first $macros {
   }
 }
 
-# East strip that a later outline gives away: no macro and no register in it
-if { [dict exists $settings EAST_KEEPOUT_FRACTION] } {
+# Every cell inside the core
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { ![[$inst getMaster] isBlock] && ([$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]) } {
+    lappend failures "cells: [$inst getName] reaches outside the core"
+  }
+}
+
+# East strip that a later outline gives away: no macro and no register in it. The narrow outline
+# has given it away already.
+if { [dict exists $settings EAST_KEEPOUT_FRACTION] && $level ne "hau_top_narrow" } {
   set strip_left [expr { [$die xMax] - [setting EAST_KEEPOUT_FRACTION] * [$die dx] }]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -195,9 +266,10 @@ if { [dict exists $settings EAST_KEEPOUT_FRACTION] } {
 }
 
 # Slice group of the top: four mirrored slices in the west share, pins to the row channel, clock
-# pins at the group's centre, both channels at most 12 um wide
-if { $level eq "hau_top" } {
-  set west_limit [expr { [$die xMin] + [setting WEST_FRACTION] * [$die dx] }]
+# pins at the group's centre, both channels at most 12 um wide. The west share is that of the base
+# in both outlines.
+if { $design eq "hau_top" } {
+  set west_limit [expr { [$die xMin] + [setting WEST_FRACTION] * $base_width }]
   set orients {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
   set slices {}
   dict for { name orient } $orients {
