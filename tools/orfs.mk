@@ -247,7 +247,7 @@ check-floorplan:
 	  FLOORPLAN_DEF=$(NARROW_FINAL)/final.def FLOORPLAN_BASE_DEF=$(TOP_FINAL)/final.def FLOORPLAN_LEVEL=hau_top_narrow \
 	    $(FLOORPLAN_CHECK) > $(FLOORPLAN)/hau_top_narrow.txt 2>&1 || failed="$$failed hau_top_narrow";) \
 	for level in $$checked; do \
-	  grep -h -E "^(utilization|outline|row channel|column channel|FAIL|Floorplan check)" $(FLOORPLAN)/$$level.txt; \
+	  grep -h -E "^(utilization|outline|row channel|column channel|FAIL|Floorplan check|\[ERROR|Error)" $(FLOORPLAN)/$$level.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Floorplan check failed:$$failed (reports in $(FLOORPLAN))"; exit 1; fi
 
@@ -428,3 +428,7 @@ narrow-final: $(NARROW_RESULTS)/5_route.odb
 	@for kind in def gds v spef; do \
 	  cmp -s $(NARROW_RESULTS)/6_final.$$kind $(NARROW_FINAL)/final.$$kind || cp $(NARROW_RESULTS)/6_final.$$kind $(NARROW_FINAL)/final.$$kind; \
 	done
+
+picture-narrow:
+	klayout -zz -r flow/picture.py -rd def=$(NARROW_FINAL)/final.def -rd png=$(NARROW_FINAL)/final.png \
+	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off
