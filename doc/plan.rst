@@ -516,5 +516,8 @@ Status
 The RTL is frozen at commit ef0cf10, the last commit that changed ``rtl/``. Both levels have been
 synthesized, placed, routed and run through the full sign-off with it, and no report, review
 finding or failing test calls for a further change. A later RTL change needs a reason from one of
-those, and is recorded with it. The late change above is planned and not yet built. The sizes and
+those, and is recorded with it. The late change above is built as an ECO in ``eco/`` and signed off (SIGNOFF PASS for
+``hau_top_narrow``, with its netlist proved equal to the base's and the pin comparison passing).
+Release 1.0 is not declared yet: ``make signoff`` with the narrow outline in it has not run from a
+clean checkout, and the sign-off's release bars have not run. The sizes and
 margins above are the plan's, and the measured figures stand in the README and in ``runs/``.

@@ -22,3 +22,4 @@ Records
 - `Top routing and first sign-off <2026-12-24-top-route.rst>`_
 - `Second pass: pin access, top grid, clock balance <2026-12-24-second-pass.rst>`_
 - `Top hold at FF: the opret_tag[4] path <2026-12-24-top-hold-path.rst>`_
+- `Narrow outline: ECO on the routed top <2026-12-24-narrow-outline.rst>`_

@@ -11,3 +11,4 @@ top-route-trial,hau_top,"015a08c, new grid",global route and trial clock trunk,-
 route-top-1,hau_top,"cc91a01 before its shift-hold block, route-2 slice views",GDS and full sign-off,+61.2 (sign-off),0,-35.3 (shift mode),15,0,"31,497","5,960"
 route-3,hau_slice,"96cac81, M5 keep-out at the register files' pin edges",GDS and full sign-off,+37.0 (sign-off),0,+12.5 (sign-off),18,0,"29,678","6,656"
 route-top-2,hau_top,"db6ee1d, new grid, three buffers fewer to the slices, route-3 slice views",GDS and full sign-off,+71.6 (sign-off),0,+5.3 (sign-off),35,0,"31,497","5,884"
+narrow-1,hau_top_narrow,"6a3744c, ECO on route-top-2",GDS and full sign-off,+71.7 (sign-off),0,+10.3 (sign-off),0,0,"31,497","5,884"

@@ -12,14 +12,24 @@ result arbiter and the AXI4-Lite registers.
 
 The routed top (429.8 x 214.9 um), drawn by `flow/picture.py`: the four slices as their abstracts
 in the west 70%, the row channel between them, the top logic and the four bin register files in
-the east region, and the east strip that the late change gives away. Pictures of the routed slice
-and of the top's congestion map are in [doc/images](doc/images).
+the east region, and the east strip that the late change gives away. Pictures of the routed narrow
+outline, of the routed slice and of the top's congestion map are in [doc/images](doc/images).
 
 ## Status
 
-**Both levels are signed off.** `signoff run` gives SIGNOFF PASS for `hau_slice` (28 checks in
-its 2026-12-24 run, which holds the outline goal) and for `hau_top` (29 checks in route-top-2, the
-slice's run among them), with nothing pending.
+**Both outlines are signed off at every level; release 1.0 is not yet declared.** `signoff run`
+gives SIGNOFF PASS for `hau_slice` (28 checks), for the base `hau_top` (30 checks, the slice's run
+among them) and for the narrow outline `hau_top_narrow` (31 checks, levels and the frozen table
+among them), each in a full run of 2026-12-24 with the outline goals in the limits, recorded in
+`runs/signoff.csv` (the slice at commit 82a5d55, the base top with the configuration of 26bda25, the narrow outline at 6a3744c), with
+nothing pending. The narrow outline (386.64 x 214.92 um, a 43.2 um east strip given away) is an ECO
+on the base's routed top, in `eco/` ([runs record](runs/2026-12-24-narrow-outline.rst)). Its netlist
+is proved equal to the base's (`make equivalence-narrow`), and the pin comparison shows the north,
+south and west pins identical and the east pins moved by exactly the strip (`make check-pins`).
+`make handoff` builds the views of both outlines and of the slice.
+
+Open: `make signoff` with the narrow outline in it has not yet run from a clean checkout, and
+`signoff run --release` has not run at any level, so release 1.0 is not declared.
 
 The RTL is frozen at ef0cf10 (see [doc/plan.rst](doc/plan.rst)). Both levels are routed to GDS and
 signed off in both modes at every corner. The project's own checks pass: scan shift through all 28
@@ -50,9 +60,6 @@ not applicable, with the reason that each report states.
 | frozen, rebuilt, faults, record | both | not applicable | Nothing is frozen, and no rebuilt view or fault is listed. The figures are written to `runs/signoff.csv`, not compared. |
 | levels | slice | not applicable | The slice holds no hardened block. |
 
-Open: the late change (the narrow outline, its ECO and pin comparison) is planned in the plan's
-late change section and not yet built.
-
 The cell count of 150,210 at the lowest legal `RAYS_PER_SLICE` (24) is a corrected estimate, not a
 miss. The first estimate of 115,000 left out the top's merger entries with their compares, the
 coalescer's slice buffers and the slice's body queue. The SDC sets no clock-path slew limit, so no
@@ -77,7 +84,7 @@ cannot change an output (see the record of the second pass).
 | slice utilization and aspect | 52%, 1.5:1 | 51.4% placed, 54.6% routed, 147.3 x 98.3 um | `make check-floorplan`, slice sign-off |
 | slice routing | M1-M5 | M1-M5, no violation | slice sign-off |
 | top routing, channels | M1-M7, channels at most 12 um | M1-M7, no violation; channels 11.9 and 4.3 um | top sign-off, `make check-floorplan` |
-| static IR drop | 1% in a slice, 2% in the top | slice 0.65% (4.55 mV); top 0.78% (5.43 mV) | slice and top sign-off |
+| static IR drop | 3% per rail, shared 1% slice and 2% top | slice 0.65% (4.55 mV); top 0.78% (5.43 mV), both outlines; sum 1.43% | sign-off, `make check-ir-split` |
 | scan chains | six per slice, four in the top | 28 chains shift clean in the routed netlists | `make check-scan` |
 | control outputs known after reset | no unknown | none, on the RTL and with the routed slice | `make check-reset` |
 | throughput | at least 1,950 candidates per 1,000 cycles | 1,994 | bench `+test=workload` |
@@ -85,7 +92,9 @@ cannot change an output (see the record of the second pass).
 | coverage | 90% of lines and branches | slice 99.3% and 98.9%; top 99.0% and 99.0%; mutants 29 of 30 and 19 of 20 caught | sign-off |
 | power | none set | slice 35.8 mW; top 188.0 mW with the four slices (workload, TT) | sign-off |
 | cell count | about 115,000 (first estimate), corrected to 150,210 | 150,210 at 24 rays a slice (4 x 29,682 + 31,482), the top 31,482 against 15,000 | synth-2, synth-3 |
-| outline (goal on die area) | slice at most 14,500 um2, top at most 92,400 um2 | slice 147.312 x 98.28 = 14,477.8 um2, top 429.84 x 214.92 = 92,381.2 um2 | the 2026-12-24 sign-off runs: slice PASS, top to be confirmed |
+| outline (goal on die area) | slice at most 14,500 um2, top at most 92,400 um2 | slice 147.312 x 98.28 = 14,477.8 um2, top 429.84 x 214.92 = 92,381.2 um2 | 2026-12-24 sign-off runs, PASS |
+| narrow outline | strip of at least a tenth of the width along the east edge; all targets kept | 386.64 x 214.92 = 83,096.7 um2 (strip 43.2 um); setup +71.7 ps, hold +10.3 ps (FF); IR 0.78%; flat insertion 474.1 ps, skew 40.7 ps; SIGNOFF PASS | narrow-1 (6a3744c), `make check-own` |
+| kept pins | north, south and west identical; east order and spacing kept | identical; 99 east pins moved by -43.200 um | `make check-pins` |
 
 ## Building
 
@@ -107,7 +116,9 @@ ASAP7 platform, Verilator and KLayout.
 | `make check-own-bad` | each own check on its bad input, which it must refuse |
 | `make final-top` | the top through routing and GDS, on the slice's views |
 | `make check-flat` | flat timing of the routed top with its four slices, clock insertion and skew |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make narrow-final` | the narrow outline, an ECO on the base's routed top, through its stages in `eco/` |
+| `make equivalence-narrow`, `make check-pins` | the narrow netlist proved equal to the base's, and the pin comparison of both outlines |
+| `make handoff` | the hand-off views of both outlines and the slice in `build/handoff`: database, GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin file |
 | `make channel-top` | the top's row channel use and congestion map |
 | `make final-slice views-slice` | the slice through routing and GDS, and its views for the top |
 | `make early` | the sign-off command's early check of constraints and taps at both levels |
