@@ -4,43 +4,95 @@ Kokand-HAU integration
 
 The HAU is one hard macro per ray-tracing core, ``hau_top``, with four copies of the hardened slice
 ``hau_slice`` inside it. It runs on the core clock at 800 MHz with an AXI4-Lite slave at half that
-rate, and it is delivered in two outlines: the base and a narrow one for the late change. The ports
-and their rules are in the interface document, and the floorplan and budgets in the plan. This note
-lists what a chip integrator needs to place and connect the block.
+rate. The ports and their rules are in the interface document, and the floorplan and budgets in the
+plan. This note lists what a chip integrator needs to place and connect the block.
+
+Outlines
+========
+
+The block comes in two outlines with the same logic, both signed off. The base is a 2:1 rectangle.
+The narrow outline drops a strip of 43.2 um along the east edge, which is a tenth of the base width
+(42.984 um) rounded up to the 1.08 um die grid. The integrator takes the narrow one if the east
+neighbour's growth is approved, and the base otherwise.
+
+=============================  ==================  ==================
+Figure                         Base                Narrow
+=============================  ==================  ==================
+Die (um)                       429.84 x 214.92     386.64 x 214.92
+Die area (um2)                 92,381.2            83,096.7
+East edge at x (um)            429.84              386.64
+M9 supply strap pairs          40                  36
+Setup slack, SS                +71.6 ps            +71.7 ps
+Hold slack, FF                 +5.3 ps             +10.3 ps
+Power                          187.97 mW           187.96 mW
+Sign-off run (2026-12-24)      route-top-2         narrow-1
+=============================  ==================  ==================
+
+The narrow outline is an ECO on the base's routed database (``make narrow-final``, built in
+``build/hau_top_narrow``). The slices are the same databases in both outlines, and the narrow top
+netlist is the base netlist with buffering and repair only, proved equivalent to it. The four bin
+register files moved 1.296 um west so that they fit the narrow core. About 1,180 cells near the east
+edge moved with them, by 1.3 um on average and at most 3.9 um. The ECO's repair aimed at 10 ps of
+hold on every path and reached it, while the base ends at 5.3 ps on one input path. The run record
+"Narrow outline: ECO on the routed top" gives the details.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the base outline from a clean checkout into ``build/handoff``.
-The timing views are written one corner a session, from the constraints without their
-``set_driving_cell`` lines, so that each corner's view carries its own clock-to-output.
+``make handoff`` builds one folder per outline and one for the slice under ``build/handoff``:
+``hau_top/`` for the base, ``hau_top_narrow/`` for the narrow outline and ``hau_slice/``. The
+files of the two top folders have the same names, so a folder can replace the other.
 
-=============  =================================================  ======================
-View           Contents                                           Status
-=============  =================================================  ======================
-GDS            merged layout of the top with its four slices      built, base outline
-LEF            abstract with pins, obstructions and power         built, base outline
-Liberty        timing model per corner (SS, TT, FF)               built, base outline
-Netlist        routed Verilog netlist of the top                  built, base outline
-SPEF           parasitics of the top                              built, base outline
-SDC            constraints per mode (``func``, ``shift``)         built
-Pin files      pin positions of both outlines                     with the late change
-Slice views    netlist, SPEF, LEF and Liberty of ``hau_slice``    built
-=============  =================================================  ======================
+=============  ==================================================  ==========================
+View           Contents                                            Files
+=============  ==================================================  ==========================
+Database       routed top                                          ``hau_top.odb``
+GDS            merged layout of the top with its four slices       ``hau_top.gds``
+LEF            abstract with pins, obstructions and power          ``hau_top.lef``
+Liberty        timing model per corner                             ``hau_top_{ss,tt,ff}.lib``
+SPEF           parasitics of the top per corner                    ``hau_top_{ss,tt,ff}.spef``
+Netlist        routed Verilog netlist of the top                   ``hau_top.v``
+SDC            constraints per mode                                ``hau_top.func.sdc``,
+                                                                   ``hau_top.shift.sdc``
+Pin file       pin positions and supply straps of the outline      ``hau_top.pins``
+=============  ==================================================  ==========================
 
-Setup is signed off at SS (0.63 V, 100 C) and hold also at FF. The SRAM views are typical only, so
-SRAM timing in every corner is an estimate with a 10% derate.
+The slice folder holds its GDS, netlist, LEF, three Liberty files and three SPEF files.
+
+The Liberty files and the LEF are written by ``flow/write_routed_views.tcl``, one corner a session,
+because with several corners loaded every view takes the slow clock-to-output. Each session reads
+the routed database and the constraints without their ``set_driving_cell`` lines, extracts the
+wires and writes that corner's SPEF and Liberty. The LEF comes from the SS session. One set of RC
+rules serves every corner, so the three SPEF files of an outline carry the same wires.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold also at FF.
 
 Clocks and resets
 =================
 
-``clk`` enters at the southwest corner of the block. Its insertion delay inside the block is held
-to the limits in the plan's clock tree table, so that the block balances with its neighbours.
-``axi_phase`` must come from the clock controller that makes the AXI master's clock, high in the
-``clk`` cycle before each of that clock's rising edges, and it must toggle from power-up on. The
-block makes its own ``clk_axi`` from ``clk`` and ``axi_phase``, so no second clock pin is needed.
-Inside, ``clk_axi`` is high for one ``clk`` high phase in each period. The AXI master must run on
-the clock that ``axi_phase`` describes.
+``clk`` enters at the southwest corner of the block (x = 2.0 um) in both outlines. ``axi_phase``
+must come from the clock controller that makes the AXI master's clock, high in the ``clk`` cycle
+before each of that clock's rising edges, and it must toggle from power-up on. The block makes its
+own ``clk_axi`` from ``clk`` and ``axi_phase``, so no second clock pin is needed. Inside,
+``clk_axi`` is high for one ``clk`` high phase in each period. The AXI master must run on the clock
+that ``axi_phase`` describes.
+
+The parent should expect the following insertion delay from the ``clk`` pin to the block's
+registers, so that it can balance the block with its neighbours. The figures are the earliest and
+latest sink in flat timing of the functional mode (``make check-flat``) on the layouts of
+route-top-2 and narrow-1.
+
+=================  ======  ===============  ===============  ==========
+Clock              Corner  Base (ps)        Narrow (ps)      Limit (ps)
+=================  ======  ===============  ===============  ==========
+clk_core arrival   SS      433.7 to 474.1   433.4 to 474.1   595
+clk_core arrival   FF      255.2 to 297.7   255.1 to 297.7   595
+clk_core skew      SS      40.4             40.7             100
+clk_core skew      FF      42.5             42.6             100
+clk_axi arrival    SS      580.5 to 582.0   580.5 to 582.0   715
+clk_axi arrival    FF      332.1 to 333.6   332.1 to 333.6   715
+clk_axi skew       SS, FF  1.5              1.5              100
+=================  ======  ===============  ===============  ==========
 
 ``rst_n`` is synchronous to ``clk`` and ``s_axi_aresetn`` to the AXI master's clock. Both are
 active low and need no synchronizer at the block's edge. Their minimum lengths, and what each does
@@ -49,15 +101,74 @@ alone, are in the interface document.
 Pins and power
 ==============
 
-Candidates enter on the west edge, the opacity request and return sit on the north edge at the
-boundary of the east region, results and AXI on the south edge, and the any-hit launch on the east
-edge. Pins are on M4 (west and east) and M5 (north and south). The plan gives the counts and
-positions.
+Candidates enter on the west edge and the any-hit launch leaves on the east edge. The opacity
+request and return sit on the north edge at the boundary of the east region, and the results, AXI,
+clock, resets and scan on the south edge. Pins alternate between two layers on each edge. The north,
+south and west pins are identical in both outlines. The 99 east pins keep their order, layers,
+widths and spacing and move exactly 43.2 um west in the narrow outline.
+
+=====  =======================================  ====  ========  ========================================
+Edge   Interface                                Pins  Layers    Position
+=====  =======================================  ====  ========  ========================================
+West   candidates (two ports)                   200   M4, M6    y from 102.1 to 112.8 um
+North  opacity request and return               222   M5, M7    x from 301.9 to 319.6 um
+South  closest-hit result, AXI, clock, resets,  275   M5, M7    ``clk`` at x = 2.0 um, scan from 148.3
+       scan                                                     to 152.8 um, the rest from 302.0 to
+                                                                319.2 um
+East   any-hit launch                           99    M4, M6    y from 103.5 to 111.4 um, at x = 429.84
+                                                                um (base) or 386.64 um (narrow)
+=====  =======================================  ====  ========  ========================================
+
+The pin files ``views/hau_top.pins`` and ``views/hau_top_narrow.pins`` are written from the final
+layouts by ``signoff/write_pins.tcl`` and committed. ``make check-pins`` compares the two outlines
+pin by pin and fails if a committed file differs from the one built.
 
 The block is fed from its VDD and VSS straps on M9 (1.6 um every 10.8 um), which are its supply
-pins and cover the whole outline. Its own static IR drop, measured from those straps at the
-workload's power, is 0.78% in the top and 0.65% inside a slice, within the 3% of 0.63 V per rail
-that the plan shares out. The drop of the parent's grid comes on top of that.
+pins and cover the whole outline. The base has 40 pairs, and the narrow outline 36, because the
+four pairs over the strip leave with it. The pin comparison checks the supply pins by name and
+layer only.
+
+Budgets between the levels
+==========================
+
+The slices are signed off on their own against the port budgets of the slice boundary in the plan
+(Timing budgets), and the top is signed off with the slices timed by their Liberty views. The
+block's ports toward the chip carry the budgets of the plan's section on ports of the top, which are
+in the SDC. The worst hold path of the base starts at the input ``opret_tag[4]`` and ends at
+``u_merger.return_tag[4]`` (+5.3 ps at FF), so the chip must not drive that port earlier than the
+minimum input delay in the SDC.
+
+Static IR drop is limited to 3% of 0.63 V per rail (18.9 mV). The plan shares it as 1% inside a
+slice and 2% in the top, because the drops of the two levels add. ``make check-ir-split`` adds the
+two levels per rail from the sign-off reports and fails over 3%. The top reads the same in both
+outlines.
+
+=====  =============  =============  ============  ============
+Rail   Slice          Top            Sum           Limit
+=====  =============  =============  ============  ============
+Share  1% (6.3 mV)    2% (12.6 mV)                 3% (18.9 mV)
+VDD    0.650%         0.776%         1.426%        3%
+VSS    0.650%         0.700%         1.350%        3%
+=====  =============  =============  ============  ============
+
+The drop of the parent's grid comes on top of these figures.
+
+Estimates
+=========
+
+Some figures above rest on models rather than on the layout itself.
+
+=================================  ==========================================================
+Figure                             Basis
+=================================  ==========================================================
+Timing through the register files  typical-only views of the bin register files, with a 10%
+                                   derate at every corner
+Power and IR drop                  register file power only as their typical-only views give
+                                   it, activity from a simulation without cell delays
+Top sign-off slack                 slices timed by their Liberty views
+Flat timing and clock arrival      netlists and SPEF of the top and the four slices
+SS and FF parasitics               one set of RC rules for both corners
+=================================  ==========================================================
 
 Scan
 ====
@@ -68,21 +179,11 @@ also opens every clock gate, so ``clk_axi`` follows ``clk`` in shift. ``scan_en`
 in functional operation. The chains are stitched in layout, so the RTL has no chains (``scan_out``
 is 0 there). The chain lengths and order come with the hand-off views.
 
-Late change
-===========
-
-The base outline is a 2:1 rectangle. The narrow outline removes a strip of one tenth of the width
-along the east edge. Its north, south and west pins are in exactly the same places, and its east
-pins keep their order and spacing, moved west by the width of the strip. The slices are the same
-databases in both, and the top netlist of the narrow outline is the base netlist with buffering and
-repair only, proved equivalent. Both outlines are delivered signed off, and the integrator takes the
-narrow one if the east neighbour's growth is approved.
-
 Building
 ========
 
-``make`` builds both levels from RTL to GDS and writes the hand-off views, and ``make signoff``
-rebuilds every level from a clean checkout, the late change included, and runs the sign-off checks
-and the project's own scripts. ``make test`` runs the testbench and ``make model`` the protocol
-models. The README of ``tools/`` lists the tool behind each step. These targets are still being
-written, so a build does not yet reach GDS.
+``make final-slice views-slice final-top narrow-final`` builds both levels and both outlines from
+RTL to GDS, and ``make handoff`` writes the hand-off views. ``make signoff`` builds every level and
+runs its sign-off, then checks the narrow outline's equivalence and pins and runs the project's own
+checks. ``make test`` runs the testbench and ``make model`` the protocol models. The README of
+``tools/`` lists the tool behind each step.
