@@ -171,10 +171,10 @@ picture-top:
 
 # Use of the row channel between the slice rows, and routing congestion after a global route, for
 # each outline. The narrow outline has no placed database of its own, so its final one is read and
-# its fillers are left out.
+# its fillers are left out; its global route's east region starts where the base's did.
 channel_out = $(BUILD)/$(1)/$(if $(filter hau_top,$(1)),place,channel)
 channel_def = $(if $(filter hau_top,$(1)),$(BUILD)/hau_top/place/placed.def,$(BUILD)/$(1)/final/final.def)
-channel_session = $(if $(filter hau_top,$(1)),$(call orfs,hau_top),$(orfs_narrow) CHANNEL_STAGE=6_final) \
+channel_session = $(if $(filter hau_top,$(1)),$(call orfs,hau_top),$(orfs_narrow) CHANNEL_STAGE=6_final EAST_STRIP_UM=$(NARROW_STRIP_UM)) \
   run RUN_SCRIPT=$(abspath flow/report_channel.tcl) RUN_LOG_NAME_STEM=channel \
   LAYOUT_OUT=$(abspath $(call channel_out,$(1))) LAYOUT_MARK=$(abspath $(BUILD))/$(1)/channel.passed
 

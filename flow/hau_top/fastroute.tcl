@@ -9,10 +9,17 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
+# The east region starts at WEST_FRACTION of the base's die width. On the narrow outline, whose die
+# lacks the east strip, EAST_STRIP_UM gives the strip back so that the region starts where the
+# base had it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set east_left [expr { [$die xMin] / double($dbu) + $::env(WEST_FRACTION) * [$die dx] / double($dbu) }]
+set strip 0
+if { [env_var_exists_and_non_empty EAST_STRIP_UM] } {
+  set strip [expr { round($::env(EAST_STRIP_UM) * $dbu) }]
+}
+set east_left [expr { [$die xMin] / double($dbu) + $::env(WEST_FRACTION) * ([$die dx] + $strip) / double($dbu) }]
 set east_region [list $east_left [expr { [$die yMin] / double($dbu) }] \
   [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
 foreach layer {M6 M7} {
