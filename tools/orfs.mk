@@ -388,9 +388,10 @@ orfs_narrow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 narrow_stage = $(orfs_narrow) run RUN_SCRIPT=$(abspath eco/$(1).tcl) RUN_LOG_NAME_STEM=eco_$(1)
 
-# A stage runs again when the content of its script, the settings or its input database changes
+# A stage runs again when the content of its script, the settings or its input database changes.
+# The stamp reads the input database, so the stage that writes it runs first.
 define narrow_step
-$(NARROW)/stamps/$(1): FORCE
+$(NARROW)/stamps/$(1): FORCE $(filter $(NARROW_RESULTS)/%,$(3))
 	$$(call content_stamp,eco/$(1).tcl eco/settings.mk $(3),true)
 
 $(NARROW_RESULTS)/$(2): $(NARROW)/stamps/$(1)
