@@ -92,6 +92,14 @@ Power (TT, workload)          188.0 mW                 187.96 mW
 ============================  =======================  =======================
 
 Flat timing, scan shift through the 28 chains, the SLVT share (0.05%), the floorplan and channel
-check and the IR split (1.43% of 3% on VDD) pass on both outlines (``make check-own``). What was
-not run: a ``make signoff`` from a clean checkout with the narrow outline in it, and
-``signoff run --release`` at any level.
+check and the IR split (1.43% of 3% on VDD) pass on both outlines (``make check-own``).
+
+The channel report (``make channel-top``) drops every signal wire and routes the whole design
+again from scratch, as a congestion map and not as the route that was built. On the base it reads
+the placed database and ends with 13 tracks of overflow on 13 gcell edges. On the narrow outline it
+reads the final database, repair buffers included. Its first runs took the east region's reserve on
+M6 and M7 from 0.7 of the narrow die's width, 43 um west of where the base's global route had it,
+and read an overflow of 3,265. With the region where the base had it (commit 3169d39) it ends
+with 466 tracks on 465 edges (321 on M7, 81 on M4, 52 on M2, 12 on the other layers), against none
+at the end of the ECO's own incremental global route, which kept the wires of every net outside the
+changed area.
