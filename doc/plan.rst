@@ -518,6 +518,10 @@ synthesized, placed, routed and run through the full sign-off with it, and no re
 finding or failing test calls for a further change. A later RTL change needs a reason from one of
 those, and is recorded with it. The late change above is built as an ECO in ``eco/`` and signed off (SIGNOFF PASS for
 ``hau_top_narrow``, with its netlist proved equal to the base's and the pin comparison passing).
-Release 1.0 is not declared yet: ``make signoff`` with the narrow outline in it has not run from a
-clean checkout, and the sign-off's release bars have not run. The sizes and
+
+Release 1.0 is commit ba8f0e0. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of it
+rebuilt the slice, the base top and the narrow outline to GDS, and gave SIGNOFF PASS with the
+release bars for ``hau_slice``, ``hau_top`` and ``hau_top_narrow``, with nothing pending. The
+equivalence proof, the pin comparison and every own check passed, and ``make handoff`` built every
+hand-off view. The run took 2 h 28 min, and its record is in ``runs/``. The sizes and
 margins above are the plan's, and the measured figures stand in the README and in ``runs/``.

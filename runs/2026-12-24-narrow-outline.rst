@@ -92,7 +92,9 @@ Power (TT, workload)          188.0 mW                 187.96 mW
 ============================  =======================  =======================
 
 Flat timing, scan shift through the 28 chains, the SLVT share (0.05%), the floorplan and channel
-check and the IR split (1.43% of 3% on VDD) pass on both outlines (``make check-own``).
+check and the IR split (1.43% of 3% on VDD) pass on both outlines (``make check-own``). The
+release run (``make signoff`` from a clean checkout, with the sign-off's release bars) rebuilt this
+layout bit for bit and passed again; see the record of release 1.0.
 
 The channel report (``make channel-top``) drops every signal wire and routes the whole design
 again from scratch, as a congestion map and not as the route that was built. On the base it reads

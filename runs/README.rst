@@ -23,3 +23,4 @@ Records
 - `Second pass: pin access, top grid, clock balance <2026-12-24-second-pass.rst>`_
 - `Top hold at FF: the opret_tag[4] path <2026-12-24-top-hold-path.rst>`_
 - `Narrow outline: ECO on the routed top <2026-12-24-narrow-outline.rst>`_
+- `Release 1.0: make signoff from a clean checkout <2026-12-24-release-1.0.rst>`_

@@ -12,3 +12,6 @@ route-top-1,hau_top,"cc91a01 before its shift-hold block, route-2 slice views",G
 route-3,hau_slice,"96cac81, M5 keep-out at the register files' pin edges",GDS and full sign-off,+37.0 (sign-off),0,+12.5 (sign-off),18,0,"29,678","6,656"
 route-top-2,hau_top,"db6ee1d, new grid, three buffers fewer to the slices, route-3 slice views",GDS and full sign-off,+71.6 (sign-off),0,+5.3 (sign-off),35,0,"31,497","5,884"
 narrow-1,hau_top_narrow,"6a3744c, ECO on route-top-2",GDS and full sign-off,+71.7 (sign-off),0,+10.3 (sign-off),0,0,"31,497","5,884"
+release-1.0,hau_slice,"ba8f0e0, make signoff from a clean checkout, layout equal to route-3",GDS and release sign-off,+37.0 (sign-off),0,+12.5 (sign-off),18,0,"29,678","6,656"
+release-1.0,hau_top,"ba8f0e0, make signoff from a clean checkout, layout equal to route-top-2",GDS and release sign-off,+71.6 (sign-off),0,+5.3 (sign-off),35,0,"31,497","5,884"
+release-1.0,hau_top_narrow,"ba8f0e0, make signoff from a clean checkout, layout equal to narrow-1",GDS and release sign-off,+71.7 (sign-off),0,+10.3 (sign-off),0,0,"31,497","5,884"

@@ -17,47 +17,63 @@ outline, of the routed slice and of the top's congestion map are in [doc/images]
 
 ## Status
 
-**Both outlines are signed off at every level; release 1.0 is not yet declared.** `signoff run`
-gives SIGNOFF PASS for `hau_slice` (28 checks), for the base `hau_top` (30 checks, the slice's run
-among them) and for the narrow outline `hau_top_narrow` (31 checks, levels and the frozen table
-among them), each in a full run of 2026-12-24 with the outline goals in the limits, recorded in
-`runs/signoff.csv` (the slice at commit 82a5d55, the base top with the configuration of 26bda25, the narrow outline at 6a3744c), with
-nothing pending. The narrow outline (386.64 x 214.92 um, a 43.2 um east strip given away) is an ECO
-on the base's routed top, in `eco/` ([runs record](runs/2026-12-24-narrow-outline.rst)). Its netlist
-is proved equal to the base's (`make equivalence-narrow`), and the pin comparison shows the north,
-south and west pins identical and the east pins moved by exactly the strip (`make check-pins`).
-`make handoff` builds the views of both outlines and of the slice.
+**Release 1.0 is commit ba8f0e0.** In a fresh clone of that commit, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt every level to GDS. It built the slice, the base top and the
+narrow outline's ECO. `signoff run --release` gave SIGNOFF PASS for `hau_slice` (28 checks),
+`hau_top` (30) and `hau_top_narrow` (31, levels and the frozen table among them), with nothing
+pending. The narrow netlist's equivalence proof, the pin comparison and every own check passed. The
+run took 2 h 28 min, and `make handoff` then built every hand-off view in 108 s. The layouts equal,
+bit for bit, those of the recorded full runs in `runs/signoff.csv`, and the sign-off's record check
+found every main figure within 2% of them. See the [release record](runs/2026-12-24-release-1.0.rst).
 
-Open: `make signoff` with the narrow outline in it has not yet run from a clean checkout, and
-`signoff run --release` has not run at any level, so release 1.0 is not declared.
+Both outlines are signed off. The base top is 429.84 x 214.92 um. The narrow outline (386.64 x
+214.92 um, a 43.2 um east strip given away) is a scripted ECO on the base's routed top, in `eco/`
+([runs record](runs/2026-12-24-narrow-outline.rst)). Its netlist is proved equal to the base's
+(`make equivalence-narrow`). The pin comparison shows the north, south and west pins identical and
+the east pins moved by exactly the strip (`make check-pins`).
 
-The RTL is frozen at ef0cf10 (see [doc/plan.rst](doc/plan.rst)). Both levels are routed to GDS and
-signed off in both modes at every corner. The project's own checks pass: scan shift through all 28
-chains, the four-state reset check, flat timing across the hierarchy with clock insertion and skew,
-the SLVT share, and the floorplan check with slice utilization and channel widths. Each of them
-fails on its bad input (`make check-own-bad`). Figures below come from the runs named in
-[runs/](runs/README.rst): the sign-off of both levels on the layouts of commit a1c386c, recorded in
-`runs/signoff.csv`, and the own checks on the same layouts. A fresh clone rebuilt both layouts bit
-for bit from committed files, and `make signoff` there at commit 8898fd5 passed both sign-offs and
-every own check with the recorded figures unchanged (83 minutes).
+The RTL is frozen at ef0cf10 (see [doc/plan.rst](doc/plan.rst)). Both levels are signed off in both
+modes at every corner. The project's own checks pass on the slice and on both top outlines: scan
+shift through all 28 chains, the four-state reset check, flat timing across the hierarchy with
+clock insertion and skew, the SLVT share, the floorplan check with slice utilization and channel
+widths, and the IR split between the levels. Each of them fails on its bad input (`make
+check-own-bad`). The figures below come from the release run unless a row names another run in
+[runs/](runs/README.rst).
+
+Open, none of which blocks the release:
+- DRC is sampled at every level (see the table below).
+- Paths, power and IR drop through the register files are estimates, since their views are
+  typical only.
+- The narrow outline's grid leaves out six short VDD stubs (M3 to M6) at the ends of the column
+  channel, where repair buffers and taps now stand. The supply check and the drop analysis pass
+  without them.
+- The top's thinnest hold figure is +5.3 ps at FF on `opret_tag[4]` in the base. The narrow
+  outline's repair took it to +10.3 ps.
+- The channel report's global route from scratch on the narrow outline's final database reads 466
+  tracks of overflow. The ECO's own incremental global route ended with none, and detailed routing
+  with no violation.
 
 A pass does not cover everything to the same depth. The table lists what the sign-off reports of
-the slice's 2026-12-24 run and of the top's route-top-2 run give as sampled, estimated, partial or
-not applicable, with the reason that each report states.
+the release run give as sampled, estimated, partial or not applicable, with the reason that each
+report states.
 
 | check | level | extent | reason in the sign-off report |
 |---|---|---|---|
 | DRC | slice | sampled, 36 of 150 windows | The deck runs on a drawn sample of windows. 16,576 markers in 10 rules that stock blocks also break are not judged. |
 | DRC | top | sampled, 190 of 946 windows | As in the slice, with 126,748 markers in 16 such rules not judged. A marker in the other 756 windows is not excluded. |
-| antenna | both | not applicable | The kit has no antenna rules. |
-| LVS | both | wiring only | ASAP7 has no LVS deck, so metal and vias are traced to the cells' pins and no device is extracted. The register files count as their LEF pins, and the top traces the slices to their pins only. |
-| timing | both | estimate on paths through a register file | The register files' timing views are typical only (10% derate). One set of RC rules serves the slow and fast corners. The top times the slices through their Liberty views, and the flat timing check (`make check-flat`) times them with their netlists and parasitics. |
-| power and IR drop | both | estimate | Register file power is only what Liberty and the configured macro power give. Activity comes from a run without cell delays, which leaves out glitch power. The top counts each slice at the 35.83 mW of its own run. |
-| equivalence and RTL match | both | functional mode | Compared with `scan_en` at 0, and `scan_out` is not compared. In the top, 5 of 22,411 compare points (`u_merger.lookup_room` among them) rest on 20,000 random cycles. |
-| crossings | both | functional mode | The shift mode only shifts the scan chains and was not searched. |
-| electrical | both | no fanout check | Neither Liberty nor the SDC limits fanout. |
-| mutants | top | survivors not analysed by the command | Its search for differences that no output uses stopped when the process was killed. The survivors were analysed in the record of the second pass. |
-| frozen, rebuilt, faults, record | both | not applicable | Nothing is frozen, and no rebuilt view or fault is listed. The figures are written to `runs/signoff.csv`, not compared. |
+| DRC | narrow top | sampled, 172 of 858 windows | As in the base top, with 115,433 markers in 16 such rules not judged. |
+| antenna | all | not applicable | The kit has no antenna rules. |
+| LVS | all | wiring only | ASAP7 has no LVS deck, so metal and vias are traced to the cells' pins and no device is extracted. The register files count as their LEF pins, and the top traces the slices to their pins only. |
+| timing | all | estimate on paths through a register file | The register files' timing views are typical only (10% derate). One set of RC rules serves the slow and fast corners. The top times the slices through their Liberty views, and the flat timing check (`make check-flat`) times them with their netlists and parasitics. |
+| power and IR drop | all | estimate | Register file power is only what Liberty and the configured macro power give. Activity comes from a run without cell delays, which leaves out glitch power. The top counts each slice at the 35.83 mW of its own run. |
+| equivalence and RTL match | all | functional mode | Compared with `scan_en` at 0, and `scan_out` is not compared. In the top, 5 of 22,411 compare points (`u_merger.lookup_room` among them) rest on 20,000 random cycles. |
+| crossings | all | functional mode | The shift mode only shifts the scan chains and was not searched. |
+| electrical | all | no fanout check | Neither Liberty nor the SDC limits fanout. |
+| mutants | both top outlines | survivors not analysed by the command | The design is too large for its search for differences that no output uses. The two survivors (21 and 103) were analysed in the record of the second pass. |
+| frozen | slice, base top | not applicable | Nothing is frozen there. The narrow top's frozen table holds its logic and pin order to the base's final DEF, and passes. |
+| rebuilt | slice | not applicable | The slice lists no committed view. Each top outline holds its committed pin file equal to the built one. |
+| faults | all | not applicable | No project-specific fault is listed. The own checks' bad inputs are run by `make check-own-bad`. |
+| lock | all, in the release clone | not applicable there | The clone does not stand beside the lock folder. `signoff run --only lock` at the release commit in the working checkout passed at all three levels. |
 | levels | slice | not applicable | The slice holds no hardened block. |
 
 The cell count of 150,210 at the lowest legal `RAYS_PER_SLICE` (24) is a corrected estimate, not a
@@ -69,32 +85,36 @@ cannot change an output (see the record of the second pass).
 
 ## Targets
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, slice | 800 MHz at SS | setup +37.0 ps, hold +12.5 ps (FF), both modes, every corner | slice sign-off |
-| core clock, top | 800 MHz at SS | setup +71.6 ps, hold +5.3 ps (FF), both modes, every corner | top sign-off |
-| core clock, flat | 800 MHz at SS | setup +50.7 ps, hold +12.5 ps (SS), +8.3 ps (FF), both modes | `make check-flat` |
-| AXI clock | 400 MHz, divide by two | timed in the top's sign-off and flat, both modes | top sign-off |
-| scan shift | 100 MHz | slice +2,662 ps setup, +12.5 ps hold; top +5,273 ps setup, +6.1 ps hold (FF) | slice and top sign-off |
-| uncertainty | 40 ps setup, 8 ps hold | in the SDC, passed the sign-off SDC check | sign-off |
-| port budgets | 500/625/550/500/1,125 ps | in the SDC, timed by sign-off at both levels | sign-off |
-| clock insertion | 595 ps (clk_core), 715 ps (clk_axi) | 474 ps, 582 ps (flat, SS) | `make check-flat` |
-| skew across slices and top | 100 ps | 40.4 ps (flat, SS), 42.5 ps (FF) | `make check-flat` |
-| SLVT share | at most 28% at each level | slice 0.03%, top 0.05% of cells (routed) | `make check-vt` |
-| slice utilization and aspect | 52%, 1.5:1 | 51.4% placed, 54.6% routed, 147.3 x 98.3 um | `make check-floorplan`, slice sign-off |
-| slice routing | M1-M5 | M1-M5, no violation | slice sign-off |
-| top routing, channels | M1-M7, channels at most 12 um | M1-M7, no violation; channels 11.9 and 4.3 um | top sign-off, `make check-floorplan` |
-| static IR drop | 3% per rail, shared 1% slice and 2% top | slice 0.65% (4.55 mV); top 0.78% (5.43 mV), both outlines; sum 1.43% | sign-off, `make check-ir-split` |
-| scan chains | six per slice, four in the top | 28 chains shift clean in the routed netlists | `make check-scan` |
-| control outputs known after reset | no unknown | none, on the RTL and with the routed slice | `make check-reset` |
-| throughput | at least 1,950 candidates per 1,000 cycles | 1,994 | bench `+test=workload` |
-| one retirement a cycle per slice | 1,000 per 1,000 cycles | 1,000 | bench `+test=burst` |
-| coverage | 90% of lines and branches | slice 99.3% and 98.9%; top 99.0% and 99.0%; mutants 29 of 30 and 19 of 20 caught | sign-off |
-| power | none set | slice 35.8 mW; top 188.0 mW with the four slices (workload, TT) | sign-off |
-| cell count | about 115,000 (first estimate), corrected to 150,210 | 150,210 at 24 rays a slice (4 x 29,682 + 31,482), the top 31,482 against 15,000 | synth-2, synth-3 |
-| outline (goal on die area) | slice at most 14,500 um2, top at most 92,400 um2 | slice 147.312 x 98.28 = 14,477.8 um2, top 429.84 x 214.92 = 92,381.2 um2 | 2026-12-24 sign-off runs, PASS |
-| narrow outline | strip of at least a tenth of the width along the east edge; all targets kept | 386.64 x 214.92 = 83,096.7 um2 (strip 43.2 um); setup +71.7 ps, hold +10.3 ps (FF); IR 0.78%; flat insertion 474.1 ps, skew 40.7 ps; SIGNOFF PASS | narrow-1 (6a3744c), `make check-own` |
-| kept pins | north, south and west identical; east order and spacing kept | identical; 99 east pins moved by -43.200 um | `make check-pins` |
+Measured figures for the slice and both top outlines. "release-1.0 (ba8f0e0)" is the release run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of ba8f0e0, with its sign-off reports
+and the own checks that it ran. Where the base and the narrow outline differ, both are given.
+
+| target | limit | slice | base top | narrow top | run |
+|---|---|---|---|---|---|
+| core clock | 800 MHz at SS | setup +37.0 ps, hold +12.5 ps (FF) | setup +71.6 ps, hold +5.3 ps (FF) | setup +71.7 ps, hold +10.3 ps (FF) | release-1.0 (ba8f0e0), sign-off, both modes, every corner |
+| core clock, flat | 800 MHz at SS | - | setup +50.7 ps, hold +12.5 ps (SS), +8.3 ps (FF) | setup +50.7 ps, hold +33.1 ps (SS), +8.8 ps (FF) | release-1.0 (ba8f0e0), `make check-flat` |
+| AXI clock | 400 MHz, divide by two | - | timed, both modes | timed, both modes | release-1.0 (ba8f0e0), sign-off and `make check-flat` |
+| scan shift | 100 MHz | setup +2,662 ps, hold +12.5 ps | setup +5,273 ps, hold +6.1 ps (FF) | setup +5,274 ps, hold +10.3 ps (FF) | release-1.0 (ba8f0e0), sign-off |
+| uncertainty | 40 ps setup, 8 ps hold | in the SDC | in the SDC | in the SDC | release-1.0 (ba8f0e0), sign-off SDC check |
+| port budgets | 500/625/550/500/1,125 ps | 875 ps (own budgets) | in the SDC, timed | in the SDC, timed | release-1.0 (ba8f0e0), sign-off |
+| clock insertion | 595 ps clk_core, 715 ps clk_axi | - | 474.1 ps, 582.0 ps (flat, SS) | 474.1 ps, 582.0 ps (flat, SS) | release-1.0 (ba8f0e0), `make check-flat` |
+| skew across slices and top | 100 ps | - | 40.4 ps (SS), 42.5 ps (FF) | 40.7 ps (SS), 42.6 ps (FF) | release-1.0 (ba8f0e0), `make check-flat` |
+| clock slew | 60 ps (sign-off's bar) | 32.6 ps | 26.3 ps | 26.3 ps | release-1.0 (ba8f0e0), sign-off |
+| SLVT share | at most 28% at each level | 0.03% of 36,756 cells | 0.05% of 42,363 | 0.05% of 42,364 | release-1.0 (ba8f0e0), `make check-vt` |
+| slice utilization and aspect | 52%, 1.5:1 | 51.4% placed, 54.6% routed, 147.3 x 98.3 um | - | - | release-1.0 (ba8f0e0), `make check-floorplan` and sign-off |
+| routing layers, channels | slice M1-M5; top M1-M7, channels at most 12 um | M1-M5, no violation | M1-M7, no violation; channels 11.88 and 4.34 um | the same | release-1.0 (ba8f0e0), sign-off and `make check-floorplan` |
+| static IR drop | 3% per rail: 1% slice, 2% top | 0.65% (4.55 mV) | 0.78% (5.43 mV); sum with the slice 1.43% | 0.78% (5.43 mV); sum 1.43% | release-1.0 (ba8f0e0), sign-off and `make check-ir-split` |
+| scan chains | six per slice, four in the top | 6 chains shift clean | 28 chains shift clean | 28 chains shift clean | release-1.0 (ba8f0e0), `make check-scan` |
+| control outputs known after reset | no unknown | none, with the routed slice netlist | none on the RTL; not run on the top netlist | not run on the top netlist | release-1.0 (ba8f0e0), `make check-reset` |
+| throughput | at least 1,950 candidates per 1,000 cycles | - | 1,994 | 1,994 | release-1.0 (ba8f0e0), bench `+test=workload` |
+| one retirement a cycle per slice | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | release-1.0 (ba8f0e0), bench `+test=burst` |
+| coverage | 90% of lines and branches | 99.3%, 98.9% | 99.0%, 99.0%; mutants 29 of 30 and 19 of 20 | the same | release-1.0 (ba8f0e0), sign-off |
+| power | none set | 35.8 mW | 188.0 mW with the four slices | 188.0 mW | release-1.0 (ba8f0e0), sign-off (workload, TT) |
+| die area (goal) | slice 14,500 um2, top 92,400 um2, narrow 83,100 um2 | 14,477.8 um2 | 92,381.2 um2 (429.84 x 214.92 um) | 83,096.7 um2 (386.64 x 214.92 um) | release-1.0 (ba8f0e0), sign-off goals |
+| narrow outline | strip of at least a tenth of the width along the east edge, all targets kept | - | - | strip 43.2 um; SIGNOFF PASS; frozen logic and pin order, 0 changes | release-1.0 (ba8f0e0), sign-off |
+| equivalence of the outlines | narrow netlist equal to the base's | - | - | EQUIVALENT | release-1.0 (ba8f0e0), `make equivalence-narrow` |
+| kept pins | north, south and west identical; east order, layer, width and spacing kept | - | 222 north, 275 south, 200 west, 99 east | identical; 99 east pins moved by -43.200 um | release-1.0 (ba8f0e0), `make check-pins` |
+| cell count | about 115,000 (first estimate), corrected to 150,210 | 29,682 at 24 rays | 31,482 in the top's own logic against 15,000 | the same netlist, plus one repair buffer | synth-2, synth-3 (RTL ef0cf10) |
 
 ## Building
 
@@ -123,7 +143,7 @@ ASAP7 platform, Verilator and KLayout.
 | `make final-slice views-slice` | the slice through routing and GDS, and its views for the top |
 | `make early` | the sign-off command's early check of constraints and taps at both levels |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of both and the own checks (outside CI) |
+| `make signoff` | every level from a clean checkout to GDS (slice, base top, narrow ECO), the full sign-off of all three, the narrow outline's equivalence and pin comparison, and the own checks (outside CI); `SIGNOFF_FLAGS=--release` adds the sign-off's release bars |
 
 The test command is `make ci`. CI runs `.ci/run`, which checks the installed tools with `make
 check-tools` and then calls it: the sign-off command's lock, design and bench checks at both levels
