@@ -104,13 +104,17 @@ check-own:
 
 check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad
 
-# Four-state reset, on the RTL and with the routed slice netlist in the top's RTL
+# Four-state reset, on the RTL, with the routed slice netlist in the top's RTL, and on each top
+# outline's routed netlist with the slice netlist in it
 check-reset:
 	@failed=0; \
 	signoff/check_reset.sh $(OWN)/reset-rtl || failed=1; \
 	signoff/check_reset.sh $(OWN)/reset-slice-netlist --slice-netlist $(SLICE_NETLIST) || failed=1; \
+	$(foreach outline,$(TOP_OUTLINES),signoff/check_reset.sh $(OWN)/reset-$(outline)-netlist \
+	  --slice-netlist $(SLICE_NETLIST) --top-netlist $(BUILD)/$(outline)/final/final.v || failed=1;) \
 	exit $$failed
 
+# chit_valid without its reset, in the RTL and in the base top's netlist
 check-reset-bad:
 	rm -rf $(OWN)/reset-bad && mkdir -p $(OWN)/reset-bad && cp -r rtl $(OWN)/reset-bad/rtl
 	patch -s -d $(OWN)/reset-bad -p1 < tests/cases/reset_chit_valid_unreset.patch
@@ -118,7 +122,15 @@ check-reset-bad:
 	  echo "The reset check passed chit_valid without its reset"; exit 1; fi
 	@grep -q "^UNKNOWN chit_valid in" $(OWN)/reset-bad/reset_xcheck.log \
 	  || { echo "The reset check failed, but not on chit_valid"; exit 1; }
-	@echo "The reset check refused chit_valid without its reset, as it must"
+	rm -rf $(OWN)/reset-bad-netlist && mkdir -p $(OWN)/reset-bad-netlist
+	python3 tests/cases/reset_cut_in_netlist.py $(BUILD)/hau_top/final/final.v \
+	  $(OWN)/reset-bad-netlist/input.v chit_valid
+	@if signoff/check_reset.sh $(OWN)/reset-bad-netlist --slice-netlist $(SLICE_NETLIST) \
+	    --top-netlist $(OWN)/reset-bad-netlist/input.v; then \
+	  echo "The reset check passed a top netlist with chit_valid's reset cut"; exit 1; fi
+	@grep -q "^UNKNOWN chit_valid in" $(OWN)/reset-bad-netlist/reset_xcheck.log \
+	  || { echo "The reset check failed on the top netlist, but not on chit_valid"; exit 1; }
+	@echo "The reset check refused chit_valid without its reset, in the RTL and in the top netlist, as it must"
 
 # SLVT share of each level's last netlist, and of the narrow outline's final one
 top_netlist = $(if $(filter hau_top,$(1)),$(call last_netlist,hau_top),$(BUILD)/$(1)/final/final.v)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset check of hau_top: check_reset.sh OUT_DIR [--rtl DIR] [--slice-netlist FILE]
+# Four-state reset check of hau_top: check_reset.sh OUT_DIR [--rtl DIR] [--slice-netlist FILE [--top-netlist FILE]]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,10 +8,12 @@ out=$1
 shift
 rtl_dir=rtl
 slice_netlist=""
+top_netlist=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_dir=$2; shift 2 ;;
     --slice-netlist) slice_netlist=$2; shift 2 ;;
+    --top-netlist) top_netlist=$2; shift 2 ;;
     *) echo "RESET CHECK FAIL: unknown option $1"; exit 1 ;;
   esac
 done
@@ -30,30 +32,46 @@ fail() {
 [ -d "$cells" ] || fail "cell models not found in $cells"
 [ -d "$rtl_dir" ] || fail "RTL folder $rtl_dir not found"
 
-# Source list of the top, with the slice's RTL swapped for its netlist when one is given.
-# The netlist's LVT and SLVT cells behave as their RVT twins, which are the only models the kit has.
+# Source list of the top, with the slice's RTL swapped for its netlist when one is given, and the
+# top's own RTL too when the top netlist is given. The macros keep their behavioural models.
+# The netlists' LVT and SLVT cells behave as their RVT twins, which are the only models the kit has.
+if [ -n "$top_netlist" ] && [ -z "$slice_netlist" ]; then
+  fail "--top-netlist needs --slice-netlist"
+fi
 if [ -n "$slice_netlist" ]; then
   [ -s "$slice_netlist" ] || fail "slice netlist $slice_netlist not found"
   sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' "$slice_netlist" > "$out/hau_slice_netlist.v" || fail "netlist copy"
 fi
-python3 - "$rtl_dir" "$slice_netlist" "$out" <<'PYTHON' || fail "design.json could not be read"
+if [ -n "$top_netlist" ]; then
+  [ -s "$top_netlist" ] || fail "top netlist $top_netlist not found"
+  sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' "$top_netlist" > "$out/hau_top_netlist.v" || fail "netlist copy"
+fi
+python3 - "$rtl_dir" "$slice_netlist" "$top_netlist" "$out" <<'PYTHON' || fail "source list not written"
 import json, os, sys
-rtl_dir, netlist, out = sys.argv[1:4]
-slice_only = set()
-if netlist:
-    slice_only = {name for name in json.load(open("designs/hau_slice.json"))["files"]
-                  if os.path.basename(name).startswith("hau_slice")}
+rtl_dir, slice_netlist, top_netlist, out = sys.argv[1:5]
+design = json.load(open("design.json"))
+
+# Files of the RTL that the netlists replace
+replaced = set()
+if slice_netlist:
+    replaced = {name for name in json.load(open("designs/hau_slice.json"))["files"]
+                if os.path.basename(name).startswith("hau_slice")}
+if top_netlist:
+    replaced = {name for name in design["files"] if not name.startswith("rtl/memory/")}
+
 files = []
-for name in json.load(open("design.json"))["files"]:
-    if name in slice_only:
+for name in design["files"]:
+    if name in replaced:
         continue
     if name.startswith("rtl/"):
         name = os.path.join(rtl_dir, name[len("rtl/"):])
     if not os.path.isfile(name):
         sys.exit("missing source " + name)
     files.append(name)
-if netlist:
+if slice_netlist:
     files.append(os.path.join(out, "hau_slice_netlist.v"))
+if top_netlist:
+    files.append(os.path.join(out, "hau_top_netlist.v"))
 files.append("signoff/reset_xcheck.sv")
 with open(os.path.join(out, "files.f"), "w") as listing:
     listing.write("\n".join(files) + "\n")
