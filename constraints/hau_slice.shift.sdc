@@ -20,7 +20,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+
+# Each output drives the top's wire to its first cell, up to about 150 um of it in the row channel
+set_load 20 [all_outputs]
+
+# Design rules: data transition at most a fifth of the functional period, and fanout at most
+# what a BUFx2 drives within that transition at SS
+set_max_transition -data_path 250 [all_clocks]
+set_max_fanout 32 [current_design]
 
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival clk_scan]

@@ -29,6 +29,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Design rules: data transition at most a fifth of the functional period, and fanout at most
+# what a BUFx2 drives within that transition at SS
+set_max_transition -data_path 250 [all_clocks]
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set axi [at_mean_arrival clk_axi]

@@ -374,6 +374,12 @@ wire and 25 ps of setup, and an output about 50 ps of clock-to-output and 60 ps 
 the slice about twice that, 335 ps after the 40 ps of uncertainty, so the top owns 875 ps, 70% of
 the cycle, on every path that crosses the slice boundary.
 
+A slice output drives the top's wire up to the top's first cell. In the top's layout of release 1.0
+that wire ran up to 154 um, and 88 um or less for 95% of the 888 slice outputs, because it detours
+round the crowded east end of the row channel. The slice sizes its output drivers for 20 fF, about
+110 um of wire at 0.17 fF per um and a pin, so that the top need not place repeaters right at the
+slice pins, where its channel is most crowded.
+
 =================================  ============  =============  =====================
 Slice ports                        Input delay   Output delay   Mode
 =================================  ============  =============  =====================
@@ -414,6 +420,31 @@ stays within 100 ps. A slice's own tree is kept near 250 ps, and the trunk reach
 pins at about 250 ps. Short branches, such as the candidate skids about 100 um from the clock pin,
 are padded. The AXI registers are balanced into the same window, since every crossing between the
 two clocks is timed in one core cycle. That leaves 215 ps under the 715 ps limit of ``clk_axi``.
+
+Design rules
+------------
+
+Both levels limit the data transition to 250 ps and the fanout to 32, in every mode's constraints.
+The repair stages work to these limits, and sign-off judges them.
+
+The data transition is held to a fifth of the 1,250 ps cycle. A slower edge spends a growing share
+of the stage delay in the receiving cell and makes the delay less certain. The SS Liberty also
+characterizes its cells only up to 320 ps of input transition, so 250 ps keeps every edge inside its
+tables with room to spare. Clock pins are not covered by this limit. Their slew is held far lower by
+the clock tree settings and by sign-off's own limit on clock-pin slew.
+
+The fanout limit follows from the transition limit. ``BUFx2``, the smallest buffer that the repair
+stages place, reaches 250 ps of output transition at about 35 fF in the SS corner (its rising edge
+grows about 7.1 ps per fF). A sink adds about 0.55 fF of pin and about 3 um of wire at 0.17 fF per
+um, about 1.1 fF in all, so 35 fF is about 32 sinks. The clock tree builder fills its leaf clusters
+up to the same limit.
+
+===============  ====================================  ======  ====================
+Rule             Constraint                            Limit   Levels and modes
+===============  ====================================  ======  ====================
+Data transition  ``set_max_transition -data_path``     250 ps  both, func and shift
+Fanout           ``set_max_fanout``                    32      both, func and shift
+===============  ====================================  ======  ====================
 
 Power
 =====
