@@ -1,4 +1,4 @@
-# Timing of the routed narrow outline on extracted wires, its repair, and the fillers
+# Timing of the routed narrow outline on extracted wires, and its repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,13 +20,8 @@ proc report_timing_state { } {
 set extraction [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics -for_timing {*}$extraction
 report_timing_state
-repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_routed_timing -rounds 8 -more_rounds -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args $extraction
 extract_parasitics -for_timing {*}$extraction
 report_timing_state
-write_db $::env(RESULTS_DIR)/eco_5_repair.odb
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_2_repair.odb

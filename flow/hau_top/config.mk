@@ -55,6 +55,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/hau_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hau_top/route_timing.tcl
 export PIN_LAYERS = M4 M5 M6 M7
 export PIN_EDGES = cand* west opreq* north opret* north ahit* east chit* south s_axi* south clk south axi_phase south rst_n south scan* south
 
@@ -63,6 +65,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/hau_top/resize.tcl
 export SCAN_CHAINS = 4
 export TNS_END_PERCENT = 100
 

@@ -1,0 +1,42 @@
+# Hold, setup and design rules of the routed database on extracted wires
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+proc worst_slack { delay corner } {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner] {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc report_routed_state { } {
+  foreach corner {slow fast} {
+    puts [format "%s corner: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+      [worst_slack max $corner] [worst_slack min $corner]]
+  }
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 1
+}
+
+# Detailed routing moved the clock and data wires away from the global route's estimate, so hold
+# is repaired again to the flow's margin on extracted wires
+set extraction [list -ext_model_file $::env(RCX_RULES)]
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+extract_parasitics -for_timing {*}$extraction
+report_routed_state
+repair_routed_timing -rounds 8 -more_rounds -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -extract_args $extraction
+extract_parasitics -for_timing {*}$extraction
+report_routed_state
+puts "Cells added by the repair: [expr { [llength [$block getInsts]] - $cells_before }]"
+write_db $::env(RESULTS_DIR)/5_2_repair.odb
