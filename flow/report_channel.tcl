@@ -120,5 +120,78 @@ foreach line [split $route_log "\n"] {
     puts $report $line
   }
 }
+
+# Overflow by area: the east region (from WEST_FRACTION of the base's width, as in the global
+# route's setting), the row channel, over the slices, the column channel with the group's north
+# and south margins, and around the group
+set strip 0
+if { [env_var_exists_and_non_empty EAST_STRIP_UM] } {
+  set strip [expr { round($::env(EAST_STRIP_UM) * $dbu) }]
+}
+set die [$block getDieArea]
+set east_left [expr { [$die xMin] + $::env(WEST_FRACTION) * ([$die dx] + $strip) }]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "hau_slice" } {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set areas {"east region" "row channel" "over the slices" "column, margins" "around the group"}
+set edges [dict create]
+set tracks [dict create]
+foreach area $areas {
+  foreach direction {Horizontal Vertical} {
+    dict set edges $area $direction 0
+    dict set tracks $area $direction 0
+  }
+}
+set congestion [open $out/congestion.rpt r]
+set direction ""
+set excess 0
+while { [gets $congestion line] >= 0 } {
+  if { [regexp {violation type: (\w+) congestion} $line -> direction] } {
+    continue
+  }
+  if { [regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] } {
+    set excess [expr { $usage - $capacity }]
+    continue
+  }
+  if { ![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1] } {
+    continue
+  }
+  if { $direction ni {Horizontal Vertical} } {
+    utl::error FLW 782 "Congestion entry without a direction: $line"
+  }
+  set x [expr { ($x0 + $x1) / 2 * $dbu }]
+  set y [expr { ($y0 + $y1) / 2 * $dbu }]
+  set area "around the group"
+  if { $x >= $east_left } {
+    set area "east region"
+  } elseif { $y > $lower_top && $y < $upper_bottom && $x >= $left && $x <= $right } {
+    set area "row channel"
+  } else {
+    foreach box $slice_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if { $x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1 } {
+        set area "over the slices"
+      }
+    }
+    if { $area eq "around the group" && $x > $left && $x < $right } {
+      set area "column, margins"
+    }
+  }
+  dict set edges $area $direction [expr { [dict get $edges $area $direction] + 1 }]
+  dict set tracks $area $direction [expr { [dict get $tracks $area $direction] + $excess }]
+  set direction ""
+}
+close $congestion
+puts $report "\noverflow by area: gcell edges (tracks), horizontal and vertical"
+foreach area $areas {
+  puts $report [format "%-16s %5d (%5d) %5d (%5d)" $area \
+    [dict get $edges $area Horizontal] [dict get $tracks $area Horizontal] \
+    [dict get $edges $area Vertical] [dict get $tracks $area Vertical]]
+}
+
 close $report
 close [open $::env(LAYOUT_MARK) w]

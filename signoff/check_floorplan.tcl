@@ -369,7 +369,7 @@ proc next_in_chain { net } {
       if { [$inst isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] } {
         return [list block [$inst findITerm "scan_out\[$bit\]"]]
       }
-      if { [regexp {^(BUF|INV|HB)} $master] } {
+      if { [regexp {^(BUF|INV|HB|CKINVDC)} $master] } {
         foreach other [$inst getITerms] {
           if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
             lappend queue [$other getNet]
