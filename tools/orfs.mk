@@ -23,11 +23,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(call layout_home,$(1))/objects \
   REPORTS_DIR=$(call layout_home,$(1))/reports \
   RESULTS_DIR=$(call layout_results,$(1)) \
-  $(if $(filter hau_top,$(1)),POST_TAPCELL_TCL=$(abspath $(TOP_REPAIR_HOOK))) \
+  $(if $(filter hau_top,$(1)),POST_TAPCELL_TCL=$(abspath $(TOP_REPAIR_HOOK)) PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOP_TRUNK_HOOK))) \
   -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
 
-# The top's repairs go without crosstalk cures from the rows on
+# The top's repairs go without crosstalk cures from the rows on, and its clock trunk is routed first
 TOP_REPAIR_HOOK = tools/hooks/hau_top_repair.tcl
+TOP_TRUNK_HOOK = tools/hooks/hau_top_trunk.tcl
 
 # Stages redone when their scripts change, by the database that each one writes
 stage_scripts_1_synth = flow/$(1)/config.mk
@@ -37,7 +38,7 @@ stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/sc
 stage_scripts_2_2_floorplan_macro = flow/$(1)/macros.tcl flow/$(1)/grid.tcl
 stage_scripts_2_3_floorplan_tapcell = flow/taps.tcl $(if $(filter hau_top,$(1)),$(TOP_REPAIR_HOOK))
 stage_scripts_2_4_floorplan_pdn = flow/$(1)/pdn.tcl flow/$(1)/grid.tcl flow/check_supply.tcl
-stage_scripts_3_3_place_gp = flow/scan_stitch.tcl
+stage_scripts_3_3_place_gp = flow/scan_stitch.tcl $(if $(filter hau_top,$(1)),flow/hau_top/resize.tcl)
 LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp
 
 # The netlist and constraints from synthesis enter the flow only when their content changes, and
@@ -124,10 +125,29 @@ cts-slice: place-slice
 	$(call route_hooks,4_1_cts)
 	$(slice_route) $(addprefix $(SLICE_RESULTS)/,4_cts.odb 4_cts.sdc)
 
+# Repair of the routed database on extracted wires, then an ECO for the transition limits that
+# it leaves, two stages of our own between detailed routing and the flow's fill step, whose
+# database the second one writes. A stage runs again when its script changes or its input is newer.
+define routed_stage
+	@mkdir -p $(BUILD)/$(1)/stamps
+	@cat flow/$(4).tcl | sha256sum > $(BUILD)/$(1)/stamps/$(4).new; \
+	if ! cmp -s $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); then \
+	  rm -f $(3)/$(6); mv $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); \
+	else rm $(BUILD)/$(1)/stamps/$(4).new; fi
+	@if [ ! -f $(3)/$(6) -o $(3)/$(5) -nt $(3)/$(6) ]; then \
+	  rm -f $(3)/$(6); \
+	  $(2) run RUN_SCRIPT=$(abspath flow/$(4).tcl) RUN_LOG_NAME_STEM=$(4) > /dev/null \
+	    && test -f $(3)/$(6) || { echo "$(4) of the routed $(1) failed"; exit 1; }; \
+	  grep -h -E "^(slow|fast) corner|^Cells added|^Drivers made|^Nets routed" $(BUILD)/$(1)/logs/$(4).log; \
+	fi
+endef
 # The global route's hook stops the flow before detailed routing if timing is far from met
 route-slice: cts-slice
 	$(call route_hooks,5_1_grt)
 	$(slice_route) $(SLICE_RESULTS)/5_1_grt.odb
+	$(slice_route) $(SLICE_RESULTS)/5_2_route.odb
+	$(call routed_stage,hau_slice,$(slice_route),$(SLICE_RESULTS),route_repair,5_2_route.odb,5_2_repair.odb)
+	$(call routed_stage,hau_slice,$(slice_route),$(SLICE_RESULTS),limits_eco,5_2_repair.odb,5_3_fillcell.odb)
 	$(slice_route) $(addprefix $(SLICE_RESULTS)/,5_route.odb 5_route.sdc)
 
 # Final DEF, netlist and GDS where sign-off reads them, copied only when their content changes, and
@@ -169,26 +189,33 @@ picture-top:
 	klayout -zz -r flow/picture.py -rd def=$(BUILD)/hau_top/place/placed.def -rd png=$(BUILD)/hau_top/place/placed.png \
 	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off
 
-# Use of the row channel between the slice rows, and routing congestion after a global route, for
-# each outline. The narrow outline has no placed database of its own, so its final one is read and
-# its fillers are left out; its global route's east region starts where the base's did.
-channel_out = $(BUILD)/$(1)/$(if $(filter hau_top,$(1)),place,channel)
-channel_def = $(if $(filter hau_top,$(1)),$(BUILD)/hau_top/place/placed.def,$(BUILD)/$(1)/final/final.def)
-channel_session = $(if $(filter hau_top,$(1)),$(call orfs,hau_top),$(orfs_narrow) CHANNEL_STAGE=6_final EAST_STRIP_UM=$(NARROW_STRIP_UM)) \
-  run RUN_SCRIPT=$(abspath flow/report_channel.tcl) RUN_LOG_NAME_STEM=channel \
-  LAYOUT_OUT=$(abspath $(call channel_out,$(1))) LAYOUT_MARK=$(abspath $(BUILD))/$(1)/channel.passed
+# Use of the row channel between the slice rows, and routing congestion after a global route from
+# scratch: on the base's placed database, and on the final database of each outline, whose signal
+# wires and fillers are left out. The narrow outline's global route puts its east region where the
+# base had it.
+channel_runs = hau_top:place $(foreach outline,$(TOP_OUTLINES),$(outline):final)
+channel_out = $(BUILD)/$(1)/$(if $(filter place,$(2)),place,channel)
+channel_def = $(if $(filter place,$(2)),$(BUILD)/$(1)/place/placed.def,$(BUILD)/$(1)/final/final.def)
+channel_session = $(if $(filter hau_top,$(1)),$(call orfs,hau_top),$(orfs_narrow) EAST_STRIP_UM=$(NARROW_STRIP_UM)) \
+  $(if $(filter final,$(2)),CHANNEL_STAGE=6_final) \
+  run RUN_SCRIPT=$(abspath flow/report_channel.tcl) RUN_LOG_NAME_STEM=channel_$(2) \
+  LAYOUT_OUT=$(abspath $(call channel_out,$(1),$(2))) LAYOUT_MARK=$(abspath $(BUILD))/$(1)/channel_$(2).passed
 
 channel-top:
 	@failed=""; \
-	$(foreach outline,$(TOP_OUTLINES),\
-	  rm -f $(BUILD)/$(outline)/channel.passed; \
-	  $(call channel_session,$(outline)) > /dev/null; \
-	  if [ -f $(BUILD)/$(outline)/channel.passed ] && klayout -zz -r flow/picture.py -rd def=$(call channel_def,$(outline)) \
-	      -rd png=$(call channel_out,$(outline))/congestion.png -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" \
-	      -rd supply=off -rd congestion=$(call channel_out,$(outline))/congestion.rpt; then \
-	    sed -n "1p" $(call channel_out,$(outline))/channel.txt | sed "s/^/$(outline) /"; \
-	  else failed="$$failed $(outline)"; fi;) \
+	$(foreach run,$(channel_runs),$(call channel_one,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))))\
 	if [ -n "$$failed" ]; then echo "The channel report failed:$$failed"; exit 1; fi
+
+define channel_one
+	  rm -f $(BUILD)/$(1)/channel_$(2).passed; \
+	  $(call channel_session,$(1),$(2)) > /dev/null; \
+	  if [ -f $(BUILD)/$(1)/channel_$(2).passed ] && klayout -zz -r flow/picture.py -rd def=$(call channel_def,$(1),$(2)) \
+	      -rd png=$(call channel_out,$(1),$(2))/congestion.png -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" \
+	      -rd supply=off -rd congestion=$(call channel_out,$(1),$(2))/congestion.rpt; then \
+	    echo "$(1) $(2):"; sed -n -e "1p" -e "/^Total/p" -e "/^overflow by area/,\$$p" $(call channel_out,$(1),$(2))/channel.txt; \
+	  else failed="$$failed $(1)/$(2)"; fi; \
+
+endef
 
 # Top from the clock tree to GDS, on six threads, after the placement is brought up to date. A
 # stage whose hook scripts changed loses its database.
@@ -198,6 +225,7 @@ TOP_RESULTS = $(call layout_results,hau_top)
 TOP_FINAL = $(BUILD)/hau_top/final
 top_route = $(call orfs,hau_top) NUM_CORES=6
 top_hooks_4_1_cts = flow/hau_top/cts.tcl flow/hau_top/cts_repair.tcl
+top_hooks_5_1_grt = flow/hau_top/route_timing.tcl $(TOP_TRUNK_HOOK)
 top_hooks_6_report = flow/hau_top/final.tcl
 
 # Stamp of a stage's hooks; the stage's database, or the log that stands for it, goes when they change
@@ -213,6 +241,10 @@ cts-top: place-top
 	$(top_route) $(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc)
 
 route-top: cts-top
+	$(call top_hooks,5_1_grt,$(TOP_RESULTS)/5_1_grt.odb)
+	$(top_route) $(TOP_RESULTS)/5_2_route.odb
+	$(call routed_stage,hau_top,$(top_route),$(TOP_RESULTS),route_repair,5_2_route.odb,5_2_repair.odb)
+	$(call routed_stage,hau_top,$(top_route),$(TOP_RESULTS),limits_eco,5_2_repair.odb,5_3_fillcell.odb)
 	$(top_route) $(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc)
 
 final-top: route-top
@@ -224,6 +256,21 @@ final-top: route-top
 	@mkdir -p $(TOP_FINAL)
 	@for kind in def gds v spef; do \
 	  cmp -s $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind || cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind; \
+	done
+
+# Hold of one path of the top at the fast corner, on the global route's estimates and on the
+# routed database's extracted wires, so that what detailed routing changed can be split into its
+# causes. HOLD_FROM names the path's input port.
+.PHONY: hold-path-top
+HOLD_FROM ?= opret_tag[4]
+hold-path-top:
+	@for view in 5_1_grt:global 5_2_route:extracted; do \
+	  stage=$${view%%:*}; \
+	  $(call orfs,hau_top) run RUN_SCRIPT=$(abspath flow/report_hold_path.tcl) RUN_LOG_NAME_STEM=hold_path_$$stage \
+	    HOLD_DB=$(TOP_RESULTS)/$$stage.odb HOLD_SDC=$(TOP_RESULTS)/5_1_grt.sdc HOLD_WIRES=$${view##*:} \
+	    HOLD_FROM='$(HOLD_FROM)' HOLD_OUT=$(abspath $(BUILD))/hau_top/reports/hold_path_$$stage.txt > /dev/null \
+	    || { echo "The hold path report on $$stage failed"; exit 1; }; \
+	  sed -n "1,5p" $(BUILD)/hau_top/reports/hold_path_$$stage.txt; \
 	done
 
 # Floorplan check on both placed levels and on the narrow outline's final DEF against the base's,
@@ -402,7 +449,8 @@ endef
 
 $(eval $(call narrow_step,outline,eco_1_outline.odb,$(NARROW_BASE_ODB)))
 $(eval $(call narrow_step,place,eco_2_place.odb,$(NARROW_RESULTS)/eco_1_outline.odb))
-$(eval $(call narrow_step,grid,eco_3_grid.odb,$(NARROW_RESULTS)/eco_2_place.odb flow/hau_top/pdn.tcl flow/check_supply.tcl))
+$(eval $(call narrow_step,grid,eco_3_grid.odb,$(NARROW_RESULTS)/eco_2_place.odb flow/hau_top/pdn.tcl flow/check_supply.tcl \
+  eco/compare_grid.tcl $(NARROW_BASE_ODB)))
 $(eval $(call narrow_step,global_route,5_1_grt.odb,$(NARROW_RESULTS)/eco_3_grid.odb $(NARROW_BASE_RESULTS)/5_1_grt.sdc))
 
 narrow-outline: $(NARROW_RESULTS)/eco_1_outline.odb
@@ -410,13 +458,44 @@ narrow-place: $(NARROW_RESULTS)/eco_2_place.odb
 narrow-grid: $(NARROW_RESULTS)/eco_3_grid.odb
 narrow-global-route: $(NARROW_RESULTS)/5_1_grt.odb
 
+# The narrow grid less one base strap, which the grid comparison must refuse by name
+.PHONY: narrow-grid-bad
+GRID_BAD = $(NARROW)/grid_bad
+
+narrow-grid-bad: $(NARROW_RESULTS)/eco_3_grid.odb
+	@mkdir -p $(GRID_BAD)
+	GOOD_ODB=$(NARROW_RESULTS)/eco_3_grid.odb BAD_ODB=$(abspath $(GRID_BAD))/eco_3_grid.odb \
+	  $(LAYPNR) -no_init -exit tests/cases/grid_drop_strap.tcl > $(GRID_BAD)/drop_strap.log 2>&1
+	@strap=$$(sed -n 's/^removed: //p' $(GRID_BAD)/drop_strap.log); \
+	test -n "$$strap" || { echo "No strap was removed (see $(GRID_BAD)/drop_strap.log)"; exit 1; }; \
+	echo "Removed $$strap"; \
+	if GRID_BASE_ODB=$(NARROW_BASE_ODB) GRID_NARROW_ODB=$(abspath $(GRID_BAD))/eco_3_grid.odb \
+	    GRID_REPORT=$(abspath $(GRID_BAD))/grid_compare.txt \
+	    $(LAYPNR) -no_init -exit eco/compare_grid.tcl > $(GRID_BAD)/compare.log 2>&1; then \
+	  echo "The grid comparison passed a grid without $$strap"; exit 1; fi; \
+	grep "^FAIL" $(GRID_BAD)/grid_compare.txt; \
+	grep -qF "FAIL grid: the narrow grid lacks base shapes: 1 west of" $(GRID_BAD)/grid_compare.txt \
+	  && grep -qF "first $$strap" $(GRID_BAD)/grid_compare.txt \
+	  || { echo "The grid comparison failed, but not on the removed strap alone"; exit 1; }
+	@echo "The grid comparison refused the grid without the strap, as it must"
+
 # Detailed route of the changed nets, by the flow's own stage; the kept wires stay
 narrow-route: $(NARROW_RESULTS)/5_2_route.odb
 
 $(NARROW_RESULTS)/5_2_route.odb: $(NARROW_RESULTS)/5_1_grt.odb
 	$(orfs_narrow) do-5_2_route
 
-$(eval $(call narrow_step,repair,5_route.odb,$(NARROW_RESULTS)/5_2_route.odb))
+$(eval $(call narrow_step,repair,5_2_repair.odb,$(NARROW_RESULTS)/5_2_route.odb))
+
+# Transition limits that the repair left, by the base's own ECO, then the fillers
+$(NARROW)/stamps/limits_eco: FORCE $(NARROW_RESULTS)/5_2_repair.odb
+	$(call content_stamp,flow/limits_eco.tcl eco/settings.mk $(NARROW_RESULTS)/5_2_repair.odb,true)
+
+$(NARROW_RESULTS)/5_route.odb: $(NARROW)/stamps/limits_eco
+	$(orfs_narrow) run RUN_SCRIPT=$(abspath flow/limits_eco.tcl) RUN_LOG_NAME_STEM=eco_limits EAST_STRIP_UM=$(NARROW_STRIP_UM)
+	cp $(NARROW_RESULTS)/5_3_fillcell.odb $@
+	cp $(NARROW_RESULTS)/5_1_grt.sdc $(NARROW_RESULTS)/5_route.sdc
+
 narrow-repair: $(NARROW_RESULTS)/5_route.odb
 
 # Final database, netlist, parasitics and GDS by the flow's own steps, as for the base

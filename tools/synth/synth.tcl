@@ -57,7 +57,18 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# Constraints without the design rules on transition and fanout, which the layout's repair meets.
+# Buffered here without placement, they cost the top 906 cells and its row channel's routes.
+set source [open constraints/$level.func.sdc]
+set constraints [open $out_dir/synth_input.sdc w]
+foreach line [split [read $source] "\n"] {
+    if {![regexp {^set_max_(transition|fanout)\M} $line]} {
+        puts $constraints $line
+    }
+}
+close $source
+close $constraints
+read_sdc -read_dir /opt/signoff $out_dir/synth_input.sdc
 
 synthesize -stages $out_dir/stages
 
