@@ -6,6 +6,7 @@ read_db $::env(RESULTS_DIR)/5_2_route.odb
 read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/transition_margin.tcl
 
 # The thinnest hold path of the base enters at opret_tag[4]
 proc report_timing_state { } {

@@ -7,6 +7,7 @@ read_db $::env(RESULTS_DIR)/5_2_repair.odb
 read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/transition_margin.tcl
 set extraction [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics -for_timing {*}$extraction
 

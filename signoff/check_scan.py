@@ -9,7 +9,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INVx\d+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INVxp?\d+|CKINVDCx\d+)_ASAP7_75t_(R|L|SL)$")
 PORT = re.compile(r"^(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?(.+)$")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(")
