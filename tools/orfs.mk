@@ -130,7 +130,7 @@ cts-slice: place-slice
 # database the second one writes. A stage runs again when its script changes or its input is newer.
 define routed_stage
 	@mkdir -p $(BUILD)/$(1)/stamps
-	@cat flow/$(4).tcl | sha256sum > $(BUILD)/$(1)/stamps/$(4).new; \
+	@cat flow/$(4).tcl flow/transition_margin.tcl | sha256sum > $(BUILD)/$(1)/stamps/$(4).new; \
 	if ! cmp -s $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); then \
 	  rm -f $(3)/$(6); mv $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); \
 	else rm $(BUILD)/$(1)/stamps/$(4).new; fi
@@ -485,11 +485,11 @@ narrow-route: $(NARROW_RESULTS)/5_2_route.odb
 $(NARROW_RESULTS)/5_2_route.odb: $(NARROW_RESULTS)/5_1_grt.odb
 	$(orfs_narrow) do-5_2_route
 
-$(eval $(call narrow_step,repair,5_2_repair.odb,$(NARROW_RESULTS)/5_2_route.odb))
+$(eval $(call narrow_step,repair,5_2_repair.odb,$(NARROW_RESULTS)/5_2_route.odb flow/transition_margin.tcl))
 
 # Transition limits that the repair left, by the base's own ECO, then the fillers
 $(NARROW)/stamps/limits_eco: FORCE $(NARROW_RESULTS)/5_2_repair.odb
-	$(call content_stamp,flow/limits_eco.tcl eco/settings.mk $(NARROW_RESULTS)/5_2_repair.odb,true)
+	$(call content_stamp,flow/limits_eco.tcl flow/transition_margin.tcl eco/settings.mk $(NARROW_RESULTS)/5_2_repair.odb,true)
 
 $(NARROW_RESULTS)/5_route.odb: $(NARROW)/stamps/limits_eco
 	$(orfs_narrow) run RUN_SCRIPT=$(abspath flow/limits_eco.tcl) RUN_LOG_NAME_STEM=eco_limits EAST_STRIP_UM=$(NARROW_STRIP_UM)
