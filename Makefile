@@ -74,13 +74,14 @@ signoff:
 	$(SIGNOFF) run signoff/hau_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed hau_slice"; \
 	$(MAKE) final-top $(TOP_PINS) || exit 1; \
 	$(SIGNOFF) run signoff/hau_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed hau_top"; \
+	$(MAKE) --no-print-directory equivalence-top || failed="$$failed equivalence-top"; \
 	$(MAKE) narrow-final $(NARROW_PINS) || exit 1; \
 	$(SIGNOFF) run signoff/hau_top_narrow.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed hau_top_narrow"; \
 	$(MAKE) --no-print-directory equivalence-narrow || failed="$$failed equivalence-narrow"; \
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
 	$(MAKE) --no-print-directory check-own || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off passed at every level of both outlines, with the narrow outline's equivalence and pins and the own checks"
+	echo "Sign-off passed at every level of both outlines, with the base top's proof against its RTL, the narrow outline's equivalence and pins, and the own checks"
 
 # Own sign-off checks
 OWN := $(BUILD)/own
