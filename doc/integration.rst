@@ -134,9 +134,13 @@ Budgets between the levels
 The slices are signed off on their own against the port budgets of the slice boundary in the plan
 (Timing budgets), and the top is signed off with the slices timed by their Liberty views. The
 block's ports toward the chip carry the budgets of the plan's section on ports of the top, which are
-in the SDC. The worst hold path of the base starts at the input ``opret_tag[4]`` and ends at
-``u_merger.return_tag[4]`` (+5.3 ps at FF), so the chip must not drive that port earlier than the
-minimum input delay in the SDC.
+in the SDC. The thinnest hold at a port is +52.2 ps at FF, at the output ``s_axi_rdata[21]``, and
+the thinnest hold inside is +11.2 ps in both outlines. The chip must not drive an input earlier
+than the minimum input delay in the SDC.
+
+Both SDCs also set the design rules of the plan: a data transition of at most 250 ps and a fanout
+of at most 32. A net that the chip adds at a port is held to the same limits, and each output is
+buffered inside the block, so its driver is the block's own.
 
 Static IR drop is limited to 3% of 0.63 V per rail (18.9 mV). The plan shares it as 1% inside a
 slice and 2% in the top, because the drops of the two levels add. ``make check-ir-split`` adds the

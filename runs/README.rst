@@ -24,3 +24,5 @@ Records
 - `Top hold at FF: the opret_tag[4] path <2026-12-24-top-hold-path.rst>`_
 - `Narrow outline: ECO on the routed top <2026-12-24-narrow-outline.rst>`_
 - `Release 1.0: make signoff from a clean checkout <2026-12-24-release-1.0.rst>`_
+- `Hold after routing, and the design rules <2026-12-25-routed-repair.rst>`_
+- `Narrow outline: kept grid, and the channel against the base <2026-12-25-narrow-grid-and-channel.rst>`_

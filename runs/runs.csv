@@ -15,3 +15,12 @@ narrow-1,hau_top_narrow,"6a3744c, ECO on route-top-2",GDS and full sign-off,+71.
 release-1.0,hau_slice,"ba8f0e0, make signoff from a clean checkout, layout equal to route-3",GDS and release sign-off,+37.0 (sign-off),0,+12.5 (sign-off),18,0,"29,678","6,656"
 release-1.0,hau_top,"ba8f0e0, make signoff from a clean checkout, layout equal to route-top-2",GDS and release sign-off,+71.6 (sign-off),0,+5.3 (sign-off),35,0,"31,497","5,884"
 release-1.0,hau_top_narrow,"ba8f0e0, make signoff from a clean checkout, layout equal to narrow-1",GDS and release sign-off,+71.7 (sign-off),0,+10.3 (sign-off),0,0,"31,497","5,884"
+rules-1,hau_top,"ef0cf10, design rules in synthesis too",global route (failed),-,-,-,"15,950",-,"32,411 (synthesis)",-
+rules-2,hau_top,"ef0cf10, synthesis without the design rules",global route (failed),-,-,-,"17,089",-,"31,505 (synthesis)",-
+rules-3,hau_top,"ef0cf10, slice outputs sized for 20 fF",global route (failed),-,-,-,"14,160",-,-,-
+rules-5,hau_top,"ef0cf10, no slew repair on the global routes",GDS (flat timing failed on skew),+42.9 (flow),0,+12.0 (flow),0,0,-,-
+rules-7,hau_top,"ef0cf10, slew repair on the global routes to 320 ps",global route (failed),-,-,-,"6,515",-,-,-
+rules-8,hau_top,"ef0cf10, clock trunk on M6 and M7, routed first",global route (failed),-,-,-,"5,729",-,-,-
+rules-10,hau_slice,"ef0cf10, routed repair and design rules",GDS and partial sign-off,+46.2 (sign-off),0,+16.3 (sign-off),0,0,"29,682 (synthesis)","6,830"
+rules-10,hau_top,"ef0cf10, placement and global route repair to 320 ps, routed repair to 250 ps",GDS and partial sign-off,+53.3 (sign-off),0,+11.2 (sign-off),0,0,"31,505 (synthesis)","6,161"
+rules-10,hau_top_narrow,"ef0cf10, ECO on rules-10 with the base's grid kept",GDS and partial sign-off,+53.2 (sign-off),0,+11.2 (sign-off),0,0,"31,505 (synthesis)","6,165"
