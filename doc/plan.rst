@@ -425,7 +425,10 @@ Design rules
 ------------
 
 Both levels limit the data transition to 250 ps and the fanout to 32, in every mode's constraints.
-The repair stages work to these limits, and sign-off judges them.
+Sign-off judges them. The slice's repairs work to them from placement on. The top's repairs of
+slew before routing work to the cells' own 320 ps, because its row channel cannot take the buffers
+that 250 ps asks for on estimated wires, and the repairs after routing meet 250 ps on extracted
+wires, 5% under the limit. Synthesis leaves both rules to the layout.
 
 The data transition is held to a fifth of the 1,250 ps cycle. A slower edge spends a growing share
 of the stage delay in the receiving cell and makes the delay less certain. The SS Liberty also
@@ -550,9 +553,10 @@ finding or failing test calls for a further change. A later RTL change needs a r
 those, and is recorded with it. The late change above is built as an ECO in ``eco/`` and signed off (SIGNOFF PASS for
 ``hau_top_narrow``, with its netlist proved equal to the base's and the pin comparison passing).
 
-Release 1.0 is commit ba8f0e0. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of it
-rebuilt the slice, the base top and the narrow outline to GDS, and gave SIGNOFF PASS with the
-release bars for ``hau_slice``, ``hau_top`` and ``hau_top_narrow``, with nothing pending. The
-equivalence proof, the pin comparison and every own check passed, and ``make handoff`` built every
-hand-off view. The run took 2 h 28 min, and its record is in ``runs/``. The sizes and
-margins above are the plan's, and the measured figures stand in the README and in ``runs/``.
+Release 1.0.1 is commit 76a3e4d, and release 1.0 was commit ba8f0e0. Release 1.0.1 adds the
+design rules above to every mode's constraints, repairs hold, setup and the design rules on the
+routed database of both levels, keeps the base's supply grid in the narrow outline, and proves the
+base top's netlist equal to its RTL. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+it rebuilt the slice, the base top and the narrow outline to GDS; its verdicts, figures and
+duration are in the release record in ``runs/``. The sizes and margins above are the plan's, and
+the measured figures stand in the README and in ``runs/``.

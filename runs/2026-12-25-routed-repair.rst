@@ -141,7 +141,7 @@ Worst fanout (sign-off)                    32                  32               
 Flat skew at SS (``make check-flat``)      -                   61.2 ps             64.2 ps
 =========================================  ==================  ==================  ==================
 
-The release 1.0.1 record gives the release run's figures of the same layouts.
+The release 1.0.1 record gives the release run's figures of the same layouts, which equal these.
 
 Open
 ----

@@ -26,3 +26,4 @@ Records
 - `Release 1.0: make signoff from a clean checkout <2026-12-24-release-1.0.rst>`_
 - `Hold after routing, and the design rules <2026-12-25-routed-repair.rst>`_
 - `Narrow outline: kept grid, and the channel against the base <2026-12-25-narrow-grid-and-channel.rst>`_
+- `Release 1.0.1: make signoff from a clean checkout <2026-12-25-release-1.0.1.rst>`_

@@ -24,3 +24,6 @@ rules-8,hau_top,"ef0cf10, clock trunk on M6 and M7, routed first",global route (
 rules-10,hau_slice,"ef0cf10, routed repair and design rules",GDS and partial sign-off,+46.2 (sign-off),0,+16.3 (sign-off),0,0,"29,682 (synthesis)","6,830"
 rules-10,hau_top,"ef0cf10, placement and global route repair to 320 ps, routed repair to 250 ps",GDS and partial sign-off,+53.3 (sign-off),0,+11.2 (sign-off),0,0,"31,505 (synthesis)","6,161"
 rules-10,hau_top_narrow,"ef0cf10, ECO on rules-10 with the base's grid kept",GDS and partial sign-off,+53.2 (sign-off),0,+11.2 (sign-off),0,0,"31,505 (synthesis)","6,165"
+release-1.0.1,hau_slice,"76a3e4d, make signoff from a clean checkout, layout equal to rules-10",GDS and release sign-off,+46.2 (sign-off),0,+16.3 (sign-off),0,0,"29,675","6,830"
+release-1.0.1,hau_top,"76a3e4d, make signoff from a clean checkout, layout equal to rules-10",GDS and release sign-off,+53.3 (sign-off),0,+11.2 (sign-off),0,0,"31,497","6,161"
+release-1.0.1,hau_top_narrow,"76a3e4d, make signoff from a clean checkout, layout equal to rules-10",GDS and release sign-off,+53.2 (sign-off),0,+11.2 (sign-off),0,0,"31,497","6,165"
