@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.040]
 [[goal]]
 figure = "die_area_um2"
 max = 14500
+
+# Release 1.1, power recovery: the slice's own power on the workload at the typical corner, a
+# quarter below the 35.8 mW of release 1.0.1
+[[goal]]
+figure = "power_mw"
+max = 26.0

@@ -91,3 +91,9 @@ min = 1950
 [[goal]]
 figure = "die_area_um2"
 max = 92400
+
+# Release 1.1, power recovery: the unit's power on the workload at the typical corner, the four
+# slices included, 30% below the 188.6 mW of release 1.0.1
+[[goal]]
+figure = "power_mw"
+max = 130.0
