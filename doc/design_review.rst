@@ -146,3 +146,52 @@ die estimates, the six-cycle return path, the one-cycle distance loop (about 700
 1,130 ps), the merger's occupancy (about 18 of 32 tags in the workload), the pin counts of every
 edge and the slices' share of the IR drop, and found them sound. Its clock insertion estimate to the
 farthest top register, 460 to 540 ps against 595 ps, leaves a thin margin, which the plan notes.
+
+Power review
+============
+
+The plan of release 1.1, which gates each register file's clocks by its own enables and derives
+the hold margins, was read against the requirements, the project and the libraries before the work
+began. Findings P1 to P3 come from that reading. P1 and P2 were serious and each has a run that
+shows it closed. The status column names the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - One gate per macro clock pin leaves a net of one sink, which the tree builder does not build.
+       The ``ICGx1`` of ``hau_clock_gate`` drives the 25 fF pin in about 190 ps with a 371 ps edge at
+       SS. The pins would land near 628 ps against the 595 ps limit, with at least 125 ps of skew,
+       and every macro input would need about 79 ps more hold at FF.
+     - high
+     - The floorplan hook sizes each register file's gate to ``ICGx8DC_ASAP7_75t_L``, keeps its net
+       from the tree builder so that the gate drives the pin itself, and the tree builder taps the
+       gate's clock pin earlier by the gate's delay. Each pin's arrival and slew are printed after the
+       clock tree, where a slew over the 60 ps bar stops the flow, and again by the flat timing.
+     - ``4_cts_clock_pins.txt`` of each level (flow/clock_pins.tcl); ``make check-flat``; the
+       sign-off's clock checks
+     - see the release 1.1 record
+   * - P2
+     - The top's tree script builds each gated net as a tree of its own below the fixed trunk. The
+       AXI divider's tree already lands about 80 ps after the core sinks, and gating the merger's or
+       the coalescer's registers the same way would land them about 140 ps apart.
+     - high
+     - The register files' gates in the top get no tree of their own: each drives its one pin and is
+       balanced as a sink of the core tree. No other register of the top is gated in this release.
+     - ``4_cts_clock_pins.txt`` of the top; ``make check-flat`` (insertion and skew over slices
+       and top, register-file pins included)
+     - see the release 1.1 record
+   * - P3
+     - A release run with ``--release`` fails on any open row, so a release that misses a power goal
+       cannot end SIGNOFF OPEN on that row alone under it.
+     - low
+     - A missed goal is released from a run without ``--release``, and the README says so.
+     - the release procedure in the README
+     - not needed: see the release 1.1 record

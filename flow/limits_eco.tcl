@@ -1,14 +1,8 @@
 # Drivers of the nets that the routed repair left over a transition limit get a larger cell of their
 # own family, and the nets that this moves are routed again; then the fillers
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_repair.odb
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-source $::env(FLOW_SCRIPTS)/transition_margin.tcl
-set extraction [list -ext_model_file $::env(RCX_RULES)]
+set routed_database 5_2_repair.odb
+source $::env(FLOW_SCRIPTS)/load_routed.tcl
 extract_parasitics -for_timing {*}$extraction
 
 # Families by drive strength, weakest first. A hold buffer that has to drive a long wire becomes a

@@ -1,12 +1,7 @@
 # Hold, setup and design rules of the routed database on extracted wires
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route.odb
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-source $::env(FLOW_SCRIPTS)/transition_margin.tcl
+set routed_database 5_2_route.odb
+source $::env(FLOW_SCRIPTS)/load_routed.tcl
 
 proc worst_slack { delay corner } {
   set worst ""
@@ -31,7 +26,6 @@ proc report_routed_state { } {
 
 # Detailed routing moved the clock and data wires away from the global route's estimate, so hold
 # is repaired again to the flow's margin on extracted wires
-set extraction [list -ext_model_file $::env(RCX_RULES)]
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 extract_parasitics -for_timing {*}$extraction

@@ -41,3 +41,6 @@ if { $plain ne {} } {
   utl::error FLW 732 "Flops without a scan twin: [join [lrange $plain 0 9] {, }]"
 }
 puts "Scan flops: $swapped"
+
+# The register files' clock gates take their layout size in the same hook
+source [file join [file dirname [info script]] macro_clock_gates.tcl]

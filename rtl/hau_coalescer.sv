@@ -8,6 +8,7 @@ module hau_coalescer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  slice_valid,
   output logic [3:0]  slice_ready,
@@ -392,6 +393,7 @@ module hau_coalescer
 
     hau_sram_128x64 u_low (
       .clk(clk),
+      .test_enable(scan_en),
       .write_enable(write_enable[pair]),
       .write_address(write_address[pair]),
       .write_data(write_data[pair][63:0]),
@@ -403,6 +405,7 @@ module hau_coalescer
 
     hau_sram_128x64 u_high (
       .clk(clk),
+      .test_enable(scan_en),
       .write_enable(write_enable[pair]),
       .write_address(write_address[pair]),
       .write_data({40'd0, write_data[pair][87:64]}),

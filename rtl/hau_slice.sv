@@ -318,6 +318,7 @@ module hau_slice
 
   hau_sram_128x64 u_record_low (
     .clk(clk),
+    .test_enable(scan_en),
     .write_enable(write_valid && !write_ray[4]),
     .write_address({write_ray[3:0], write_slot}),
     .write_data({2'b00, write_record}),
@@ -329,6 +330,7 @@ module hau_slice
 
   hau_sram_128x64 u_record_high (
     .clk(clk),
+    .test_enable(scan_en),
     .write_enable(write_valid && write_ray[4]),
     .write_address({write_ray[3:0], write_slot}),
     .write_data({2'b00, write_record}),
@@ -340,6 +342,7 @@ module hau_slice
 
   hau_sram_64x64 u_micro (
     .clk(clk),
+    .test_enable(scan_en),
     .write_enable(write_valid),
     .write_address({write_ray, write_slot[2]}),
     .write_data({4{write_micro}}),
@@ -351,6 +354,7 @@ module hau_slice
 
   hau_sram_32x46 u_closest (
     .clk(clk),
+    .test_enable(scan_en),
     .write_enable(closest_write_enable),
     .write_address(closest_write_address),
     .write_data(closest_write_data),

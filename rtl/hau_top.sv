@@ -468,6 +468,7 @@ module hau_top
   hau_coalescer u_coalescer (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .slice_valid(anyhit_valid),
     .slice_ready(anyhit_ready),
     .slice_shader(anyhit_shader),

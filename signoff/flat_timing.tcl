@@ -135,6 +135,33 @@ if { $mode eq "func" } {
     }
   }
   puts $report ""
+
+  # Each register file's clock pins, behind their own gates: arrival against the core clock's sink
+  # window above, and slew against the sign-off's 60 ps clock slew bar
+  set clock_slew_limit 60
+  set macro_pins 0
+  puts $report "register-file clock pins: arrival, slew (at most $clock_slew_limit ps)"
+  foreach inst [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*" *] { get_full_name $cell }]] {
+    foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == input"] {
+      if { ![sta::is_clock $pin] } {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set slew [get_property $pin slew_max_rise]
+      if { $arrival eq "" || $slew eq "" } {
+        error "flat timing: no clock arrival or slew at [get_full_name $pin]"
+      }
+      puts $report [format "  %-56s %7.1f ps %6.1f ps" [get_full_name $pin] $arrival $slew]
+      if { $slew > $clock_slew_limit } {
+        lappend failures [format "%s clock slew %.1f ps" [get_full_name $pin] $slew]
+      }
+      incr macro_pins
+    }
+  }
+  if { $macro_pins != 40 } {
+    lappend failures "$macro_pins register-file clock pins found, not 40"
+  }
+  puts $report ""
 }
 
 # Worst paths

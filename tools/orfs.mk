@@ -32,7 +32,7 @@ TOP_TRUNK_HOOK = tools/hooks/hau_top_trunk.tcl
 
 # Stages redone when their scripts change, by the database that each one writes
 stage_scripts_1_synth = flow/$(1)/config.mk
-stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/scan_swap.tcl \
+stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/scan_swap.tcl flow/macro_clock_gates.tcl \
   $(if $(filter hau_top,$(1)),$(SLICE_VIEWS)/hau_slice.lef $(SLICE_VIEWS)/hau_slice_ss.lib $(SLICE_VIEWS)/hau_slice_ff.lib \
     flow/hau_top/fastroute.tcl)
 stage_scripts_2_2_floorplan_macro = flow/$(1)/macros.tcl flow/$(1)/grid.tcl
@@ -109,7 +109,7 @@ SLICE_RESULTS = $(call layout_results,hau_slice)
 SLICE_FINAL = $(BUILD)/hau_slice/final
 ROUTE_CORES := 8
 slice_route = $(call orfs,hau_slice) NUM_CORES=$(ROUTE_CORES)
-route_hooks_4_1_cts = flow/hau_slice/cts.tcl
+route_hooks_4_1_cts = flow/hau_slice/cts.tcl flow/clock_pins.tcl
 route_hooks_5_1_grt = flow/hau_slice/route.tcl
 route_hooks_6_1_fill = flow/hau_slice/final.tcl
 
@@ -130,7 +130,7 @@ cts-slice: place-slice
 # database the second one writes. A stage runs again when its script changes or its input is newer.
 define routed_stage
 	@mkdir -p $(BUILD)/$(1)/stamps
-	@cat flow/$(4).tcl flow/transition_margin.tcl | sha256sum > $(BUILD)/$(1)/stamps/$(4).new; \
+	@cat flow/$(4).tcl flow/transition_margin.tcl flow/load_routed.tcl | sha256sum > $(BUILD)/$(1)/stamps/$(4).new; \
 	if ! cmp -s $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); then \
 	  rm -f $(3)/$(6); mv $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); \
 	else rm $(BUILD)/$(1)/stamps/$(4).new; fi
@@ -224,7 +224,7 @@ endef
 TOP_RESULTS = $(call layout_results,hau_top)
 TOP_FINAL = $(BUILD)/hau_top/final
 top_route = $(call orfs,hau_top) NUM_CORES=6
-top_hooks_4_1_cts = flow/hau_top/cts.tcl flow/hau_top/cts_repair.tcl
+top_hooks_4_1_cts = flow/hau_top/cts.tcl flow/hau_top/cts_repair.tcl flow/clock_pins.tcl
 top_hooks_5_1_grt = flow/hau_top/route_timing.tcl $(TOP_TRUNK_HOOK)
 top_hooks_6_report = flow/hau_top/final.tcl
 
@@ -485,11 +485,11 @@ narrow-route: $(NARROW_RESULTS)/5_2_route.odb
 $(NARROW_RESULTS)/5_2_route.odb: $(NARROW_RESULTS)/5_1_grt.odb
 	$(orfs_narrow) do-5_2_route
 
-$(eval $(call narrow_step,repair,5_2_repair.odb,$(NARROW_RESULTS)/5_2_route.odb flow/transition_margin.tcl))
+$(eval $(call narrow_step,repair,5_2_repair.odb,$(NARROW_RESULTS)/5_2_route.odb flow/transition_margin.tcl flow/load_routed.tcl))
 
 # Transition limits that the repair left, by the base's own ECO, then the fillers
 $(NARROW)/stamps/limits_eco: FORCE $(NARROW_RESULTS)/5_2_repair.odb
-	$(call content_stamp,flow/limits_eco.tcl flow/transition_margin.tcl eco/settings.mk $(NARROW_RESULTS)/5_2_repair.odb,true)
+	$(call content_stamp,flow/limits_eco.tcl flow/transition_margin.tcl flow/load_routed.tcl eco/settings.mk $(NARROW_RESULTS)/5_2_repair.odb,true)
 
 $(NARROW_RESULTS)/5_route.odb: $(NARROW)/stamps/limits_eco
 	$(orfs_narrow) run RUN_SCRIPT=$(abspath flow/limits_eco.tcl) RUN_LOG_NAME_STEM=eco_limits EAST_STRIP_UM=$(NARROW_STRIP_UM)

@@ -67,7 +67,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hau_slice/cts.tcl
 export SLICE_TIMING_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-export HOLD_SLACK_MARGIN = 15
+# Hold margin, in every repair from the tree to the routed database: the gap between the flow's
+# last hold figure and the sign-off's at the fast corner on release 1.0.1's slice (16.9 against
+# 16.3 ps, 0.6 ps), rounded up to 1 ps, plus 2 ps for what another layout may move between the two
+# extractions. The plan's hold margin section derives it.
+export HOLD_SLACK_MARGIN = 3
 
 # Repair aims 30% under the slew limit. Hold buffers on the register files' lane-mask nets, 16
 # pins each, timed near 300 ps on estimated wires and 615 ps once routed.

@@ -71,3 +71,7 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Register-file clock pins behind their gates: arrival and slew at both corners, before routing
+source [file join [file dirname [info script]] .. clock_pins.tcl]
+report_register_file_clocks $::env(REPORTS_DIR)/4_cts_clock_pins.txt

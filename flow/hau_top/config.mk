@@ -74,7 +74,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hau_top/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hau_top/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_TIMING_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold margin, in every repair from the tree to the routed database and in the narrow outline's
+# ECO: the gap between the flow's last hold figure and the sign-off's at the fast corner on release
+# 1.0.1's top (11.3 against 11.2 ps, 0.1 ps), rounded up to 1 ps, plus 2 ps for what another layout
+# may move between the two extractions. The plan's hold margin section derives it.
+export HOLD_SLACK_MARGIN = 3
 export SKIP_REPORT_METRICS = 1
 
 # Final database

@@ -138,12 +138,23 @@ foreach iterm $top_sinks {
   $iterm connect $leaf_net
 }
 
-# The divider's gated clock gets its own tree, which the leaf list must name
+# The divider's gated clock gets its own tree, which the leaf list must name. A register file's
+# clock gate drives its one macro pin directly, sized for it in the floorplan hook, and its net
+# gets no tree: the tree builder balances the gate's clock pin by the delay behind it.
 set leaf_nets [list [$leaf_net getName]]
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set gated [[$inst findITerm GCLK] getNet]
-    if { $gated ne "NULL" } {
+    if { $gated eq "NULL" } {
+      continue
+    }
+    set drives_macro 0
+    foreach iterm [$gated getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set drives_macro 1
+      }
+    }
+    if { !$drives_macro } {
       lappend leaf_nets [$gated getName]
     }
   }
