@@ -145,6 +145,18 @@ A bin's entry at position p lies in pair p mod 2, so two consecutive entries of 
 written in one cycle. The bin's shader and fill count are flops. With ``RAYS_PER_SLICE`` below 32
 the upper record macro is only partly used.
 
+Each wrapper passes the macro's write clock and read clock through a clock gate of their own
+(``hau_clock_gate``), enabled by the port's own ``write_enable`` or ``read_enable``, with ``scan_en``
+as the test enable. In the platform's Liberty every edge on ``wclk`` or ``rclk`` costs 1.345 pJ
+whatever the enables are, 2.15 mW a pin at 800 MHz: 86 mW on the 40 pins in release 1.0.1, 46% of
+the unit. Gated, a pin keeps only its port's duty in the workload (from 3.7% on the closest-hit
+file's read port to 45% on the micro-index file's ports). The enables keep their macro pins, so a
+disabled port on an enabled edge behaves as before, and a read and a write of one address still
+never meet in one cycle (the register-file model returns unknown data if they do, and every bench
+run passes). The RTL instantiates the gates' ``ICGx1``; the floorplan hook sizes each one that
+drives a macro pin to ``ICGx8DC_ASAP7_75t_L``, a cell of the same function, as the scan swap does for
+the flops, so the RTL and both proofs stay as they are.
+
 Clocks
 ======
 
@@ -190,6 +202,12 @@ Mode    scan_en   Clocks                         Purpose
 func    0         clk_core, clk_axi              operation and capture
 shift   1         clk_scan                       scan shift, every clock gate open
 ======  ========  =============================  ==========================================
+
+In the shift mode the register files' clock gates are open like the others, so their clocks run on
+every shift edge and the macros take whatever their enables carry, as they did with free clocks.
+The macros are on no chain, so the chains shift as before. The gates' ``SE`` pins sit on the
+``scan_en`` tree and are timed in both modes, and the enable's clock-gating check is timed in the
+functional mode at SS with the 40 ps setup uncertainty, as every other endpoint.
 
 Sizes
 =====
@@ -448,6 +466,25 @@ Rule             Constraint                            Limit   Levels and modes
 Data transition  ``set_max_transition -data_path``     250 ps  both, func and shift
 Fanout           ``set_max_fanout``                    32      both, func and shift
 ===============  ====================================  ======  ====================
+
+Hold margins
+------------
+
+Every hold repair of the flow, from the tree to the routed database and the narrow outline's ECO,
+works to the level's ``HOLD_SLACK_MARGIN``. The last of them repairs the routed, extracted database,
+so the margin needs to cover only what lies between that extraction and the sign-off's. On release
+1.0.1's databases the flow's last hold figure at FF and the sign-off's were:
+
+=======  ==================  ==================  =======  ======  ========================
+Level    Flow, last repair   Sign-off            Gap      Margin  Margin in release 1.0.1
+=======  ==================  ==================  =======  ======  ========================
+slice    +16.9 ps            +16.3 ps            0.6 ps   3 ps    15 ps
+top      +11.3 ps            +11.2 ps            0.1 ps   3 ps    10 ps
+=======  ==================  ==================  =======  ======  ========================
+
+The margin is the gap rounded up to 1 ps, plus 2 ps for what another layout may move between the
+two extractions. The margins before routing no longer need to foresee the detailed route, because
+the routed repair mends what it takes.
 
 Power
 =====

@@ -62,7 +62,14 @@ export PIN_EDGES = cand* west opreq* north opret* north ahit* east chit* south s
 
 # Placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
+# Global placement by wire and routability alone. Timing-driven, it chased paths that read short only
+# under ideal clocks: slice outputs timed with the slice's own tree in front of them, and loads that
+# the next stage buffers (a launcher pointer read -295 ps on 49 fF and a 771 ps edge). With the
+# register files' gates in the netlist it spread the east region and left the row channel's east
+# half empty, so the result buses ran through it and the global route overflowed by 5,351 tracks;
+# without timing weights it places 18% less wire (482,000 against 590,000 um legalized), the first
+# global route overflows by 11, and the repairs after placement meet setup (+54 ps after the tree).
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/hau_top/resize.tcl
