@@ -7,6 +7,7 @@
     "rtl/memory/fakeregfile_64x64.sv",
     "rtl/memory/fakeregfile_32x46.sv",
     "rtl/hau_clock_gate.sv",
+    "rtl/hau_regfile_clock_gates.sv",
     "rtl/hau_sram_128x64.sv",
     "rtl/hau_sram_64x64.sv",
     "rtl/hau_sram_32x46.sv",

@@ -433,6 +433,28 @@ every clk_axi register                 about 500 ps      715 ps
 skew across slices and top             within 100 ps     100 ps
 =====================================  ================  ===============
 
+Since release 1.1 every register file's clock pins sit behind their own clock gates (see
+Memories). Each gate drives its one pin directly, sized to ``ICGx8DC_ASAP7_75t_L`` in the layout
+(about 30 ps and a 40 ps edge into the 25 fF pin at SS) and placed beside the pin, and the tree
+builder taps its clock pin earlier by that delay, so the pins stay inside the window of the
+registers. The slice's own tree stays where it was (registers at 222 ps on average at SS against
+225 ps in release 1.0.1). Flat timing of the routed top with its slices (``make check-flat`` on
+the layouts of release 1.1) gives:
+
+===============================  =================  =================  ============
+Sinks                            SS                 FF                 Slew, SS/FF
+===============================  =================  =================  ============
+every clk_core sink              428.0 to 509.0 ps  254.9 to 330.7 ps  -
+top register files' clock pins   428.0 to 453.8 ps  254.9 to 271.2 ps  34 / 17 ps
+slices' register files' pins     444.3 to 453.5 ps  268.0 to 276.1 ps  35 / 19 ps
+===============================  =================  =================  ============
+
+Release 1.0.1 had every clk_core sink at 438.4 to 502.5 ps (SS), 64.1 ps of skew; release 1.1
+has 81.0 ps. The latest sinks are the intake's skid registers at the west pins, the farthest point
+of the top's leaf tree, which starts in the east region. Each level's flow prints every
+register-file clock pin's arrival and slew at both corners after the clock tree, and stops before
+routing when one is over the 60 ps clock slew bar.
+
 We balance every sink to about 500 ps, so that all of them fall within 450 to 550 ps and the skew
 stays within 100 ps. A slice's own tree is kept near 250 ps, and the trunk reaches the slice clock
 pins at about 250 ps. Short branches, such as the candidate skids about 100 um from the clock pin,
@@ -584,10 +606,16 @@ must show the north, south and west pins identical and every east pin moved by e
 Status
 ======
 
-The RTL is frozen at commit ef0cf10, the last commit that changed ``rtl/``. Both levels have been
-synthesized, placed, routed and run through the full sign-off with it, and no report, review
-finding or failing test calls for a further change. A later RTL change needs a reason from one of
-those, and is recorded with it. The late change above is built as an ECO in ``eco/`` and signed off (SIGNOFF PASS for
+The RTL was frozen at commit ef0cf10. Both levels had been synthesized, placed, routed and run
+through the full sign-off with it, and a later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded with it. One change has been made since, in commit
+da2e5a5 for release 1.1: the three register-file wrappers gate the macro's write and read clocks by
+the port's own enable, and the coalescer takes ``scan_en`` for the bins' gates. The report that
+called for it is release 1.0.1's sign-off power report: 188.6 mW for the unit on the workload at TT,
+of which about 86 mW is at the 40 register-file clock pins, charged on every edge whatever the
+enables are. The release 1.1 commit then moved the two gates into one module, ``hau_regfile_clock_gates``,
+that all three wrappers use; the synthesized netlist is the same apart from instance names. Nothing
+else in ``rtl/`` changed, and the RTL is frozen again at the release 1.1 commit. The late change above is built as an ECO in ``eco/`` and signed off (SIGNOFF PASS for
 ``hau_top_narrow``, with its netlist proved equal to the base's and the pin comparison passing).
 
 Release 1.0.1 is commit 76a3e4d, and release 1.0 was commit ba8f0e0. Release 1.0.1 adds the

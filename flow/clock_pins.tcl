@@ -7,7 +7,7 @@
 proc clock_pin_arrival { pin scene } {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if { ![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
-    utl::error FLW 751 "No rising clk_core arrival at [get_full_name $pin] in scene $scene."
+    utl::error FLW 851 "No rising clk_core arrival at [get_full_name $pin] in scene $scene."
   }
   return $late
 }
@@ -16,7 +16,7 @@ proc clock_pin_arrival { pin scene } {
 proc clock_pin_slew { pin scene } {
   with_output_to_variable text { report_slews -scenes $scene -digits 3 $pin }
   if { ![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $text -> rise_min rise_max fall_min fall_max] } {
-    utl::error FLW 754 "No slew at [get_full_name $pin] in scene $scene."
+    utl::error FLW 854 "No slew at [get_full_name $pin] in scene $scene."
   }
   return [expr { max($rise_max, $fall_max) }]
 }
@@ -25,7 +25,7 @@ proc clock_pin_slew { pin scene } {
 proc clock_sink_window { scene } {
   with_output_to_variable text { report_clock_latency -scene $scene -clock clk_core -digits 3 }
   if { ![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> early late] } {
-    utl::error FLW 752 "No clk_core latency in scene $scene."
+    utl::error FLW 852 "No clk_core latency in scene $scene."
   }
   return [list $early $late]
 }
@@ -104,6 +104,6 @@ proc report_register_file_clocks { out_file } {
   set text [exec cat $out_file]
   puts $text
   if { $failures ne {} } {
-    utl::error FLW 753 "Register-file clocks: [join $failures {, }]"
+    utl::error FLW 853 "Register-file clocks: [join $failures {, }]"
   }
 }

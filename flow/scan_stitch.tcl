@@ -115,3 +115,6 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 }
 close $report
 puts "Scan chains: $chains over $total flops"
+
+# The register files' clock gates go beside their pins in the same hook
+source [file join [file dirname [info script]] place_clock_gates.tcl]

@@ -11,24 +11,17 @@ module hau_sram_128x64 (
   output logic [63:0] read_data
 );
 
-  // Each clock pin of the macro costs the same energy on every edge, enabled or not, so each
-  // port's clock runs only in the cycles its own enable is set. The test enable opens both gates
-  // in the shift mode, as it does the design's other clock gates.
+  // The macro's clocks, each gated by its own port's enable
   logic write_clk;
   logic read_clk;
 
-  hau_clock_gate u_write_gate (
+  hau_regfile_clock_gates u_clock_gates (
     .clk(clk),
-    .enable(write_enable),
     .test_enable(test_enable),
-    .gated_clk(write_clk)
-  );
-
-  hau_clock_gate u_read_gate (
-    .clk(clk),
-    .enable(read_enable),
-    .test_enable(test_enable),
-    .gated_clk(read_clk)
+    .write_enable(write_enable),
+    .read_enable(read_enable),
+    .write_clk(write_clk),
+    .read_clk(read_clk)
   );
 
   fakeregfile_128x64 u_macro (

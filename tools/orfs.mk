@@ -32,13 +32,13 @@ TOP_TRUNK_HOOK = tools/hooks/hau_top_trunk.tcl
 
 # Stages redone when their scripts change, by the database that each one writes
 stage_scripts_1_synth = flow/$(1)/config.mk
-stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/scan_swap.tcl flow/macro_clock_gates.tcl \
+stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/scan_swap.tcl flow/macro_clock_gates.tcl flow/register_file_gates.tcl \
   $(if $(filter hau_top,$(1)),$(SLICE_VIEWS)/hau_slice.lef $(SLICE_VIEWS)/hau_slice_ss.lib $(SLICE_VIEWS)/hau_slice_ff.lib \
     flow/hau_top/fastroute.tcl)
 stage_scripts_2_2_floorplan_macro = flow/$(1)/macros.tcl flow/$(1)/grid.tcl
 stage_scripts_2_3_floorplan_tapcell = flow/taps.tcl $(if $(filter hau_top,$(1)),$(TOP_REPAIR_HOOK))
 stage_scripts_2_4_floorplan_pdn = flow/$(1)/pdn.tcl flow/$(1)/grid.tcl flow/check_supply.tcl
-stage_scripts_3_3_place_gp = flow/scan_stitch.tcl $(if $(filter hau_top,$(1)),flow/hau_top/resize.tcl)
+stage_scripts_3_3_place_gp = flow/scan_stitch.tcl flow/place_clock_gates.tcl flow/register_file_gates.tcl $(if $(filter hau_top,$(1)),flow/hau_top/resize.tcl)
 LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp
 
 # The netlist and constraints from synthesis enter the flow only when their content changes, and
