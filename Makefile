@@ -103,7 +103,7 @@ check-own:
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
 
-check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad
+check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad clock-pins-bad
 
 # Four-state reset, on the RTL, with the routed slice netlist in the top's RTL, and on each top
 # outline's routed netlist with the slice netlist in it

@@ -349,6 +349,27 @@ check-flat:
 	if [ -n "$$failed" ]; then echo "Flat timing failed:$$failed (reports in $(FLAT))"; exit 1; fi; \
 	echo "Flat timing passed in both modes at both corners on $(strip $(TOP_OUTLINES))"
 
+# Register-file clock pins of both levels after the clock tree, from the saved databases, and once
+# with a gate swapped back to the RTL's ICGx1, which must fail on the 60 ps clock slew bar
+.PHONY: clock-pins clock-pins-bad
+clock_pins_session = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/report_clock_pins.tcl) \
+  RUN_LOG_NAME_STEM=clock_pins$(2) CLOCK_DB=$(call layout_results,$(1))/4_cts.odb \
+  CLOCK_SDC=$(call layout_results,$(1))/4_cts.sdc CLOCK_OUT=$(abspath $(BUILD))/$(1)/reports/clock_pins$(2).txt
+
+clock-pins:
+	@for level in hau_slice hau_top; do \
+	  $(call clock_pins_session,$$level,) > /dev/null || { echo "Register-file clock pins of $$level failed"; exit 1; }; \
+	  tail -n 1 $(BUILD)/$$level/reports/clock_pins.txt | sed "s/^/$$level: /"; \
+	done
+
+clock-pins-bad:
+	@if $(call clock_pins_session,hau_slice,_bad) CLOCK_BAD=1 > /dev/null; then \
+	  echo "The clock pin report passed a gate of ICGx1"; exit 1; fi
+	@grep -q "^FAIL: .* slew" $(BUILD)/hau_slice/reports/clock_pins_bad.txt \
+	  || { echo "The clock pin report failed, but not on the slew"; exit 1; }
+	@tail -n 1 $(BUILD)/hau_slice/reports/clock_pins_bad.txt
+	@echo "The clock pin report refused the ICGx1 gate, as it must"
+
 # A slice whose clock wires have eight times their resistance must fail on insertion or skew
 check-flat-bad:
 	@mkdir -p $(FLAT)/bad

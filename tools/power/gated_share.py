@@ -4,7 +4,8 @@
     gated_share.py NETLIST.v [NETLIST.v ...]
 
 A register or a macro clock pin counts as gated when its clock net is the GCLK output of an
-integrated clock gate (ICG*), as synthesis connects them. A netlist without registers, or an
+integrated clock gate (ICG*), as synthesis connects them; after the clock tree, buffers stand
+between gate and register, so read the synthesized netlist. A netlist without registers, or an
 instance line that does not parse, stops the script with an error.
 """
 import re
