@@ -22,18 +22,18 @@ Die (um)                       429.84 x 214.92     386.64 x 214.92
 Die area (um2)                 92,381.2            83,096.7
 East edge at x (um)            429.84              386.64
 M9 supply strap pairs          40                  36
-Setup slack, SS                +71.6 ps            +71.7 ps
-Hold slack, FF                 +5.3 ps             +10.3 ps
-Power                          187.97 mW           187.96 mW
-Sign-off run (2026-12-24)      route-top-2         narrow-1
+Setup slack, SS                +49.4 ps            +49.4 ps
+Hold slack, FF                 +11.1 ps            +11.1 ps
+Power, workload at TT          120.44 mW           120.43 mW
+Sign-off run                   gates-2 (5c202dd)   gates-2 (5c202dd)
 =============================  ==================  ==================
 
 The narrow outline is an ECO on the base's routed database (``make narrow-final``, built in
 ``build/hau_top_narrow``). The slices are the same databases in both outlines, and the narrow top
 netlist is the base netlist with buffering and repair only, proved equivalent to it. The four bin
 register files moved 1.296 um west so that they fit the narrow core. About 1,180 cells near the east
-edge moved with them, by 1.3 um on average and at most 3.9 um. The ECO's repair aimed at 10 ps of
-hold on every path and reached it, while the base ends at 5.3 ps on one input path. The run record
+edge moved with them, by 1.3 um on average and at most 3.9 um. The ECO's repair works to the top's
+hold margin of 3 ps on extracted wires, as the base's routed repair does. The run record
 "Narrow outline: ECO on the routed top" gives the details.
 
 Hand-off views
@@ -135,7 +135,7 @@ The slices are signed off on their own against the port budgets of the slice bou
 (Timing budgets), and the top is signed off with the slices timed by their Liberty views. The
 block's ports toward the chip carry the budgets of the plan's section on ports of the top, which are
 in the SDC. The thinnest hold at a port is +52.2 ps at FF, at the output ``s_axi_rdata[21]``, and
-the thinnest hold inside is +11.2 ps in both outlines. The chip must not drive an input earlier
+the thinnest hold inside is +11.1 ps in both outlines (release 1.1's layouts). The chip must not drive an input earlier
 than the minimum input delay in the SDC.
 
 Both SDCs also set the design rules of the plan: a data transition of at most 250 ps and a fanout
