@@ -177,7 +177,9 @@ shows it closed. The status column names the run.
        clock tree, where a slew over the 60 ps bar stops the flow, and again by the flat timing.
      - ``4_cts_clock_pins.txt`` of each level (flow/clock_pins.tcl); ``make check-flat``; the
        sign-off's clock checks
-     - see the release 1.1 record
+     - closed: in the release 1.1 run the 40 pins arrive at 428.0 to 453.8 ps (top) and 444.3 to
+       453.5 ps (slices) at SS inside the sinks' 428.0 to 509.0 ps, with at most 35.2 ps of slew;
+       insertion 509.0 ps, skew 81.0 ps; ``make clock-pins-bad`` fails on an ``ICGx1`` gate
    * - P2
      - The top's tree script builds each gated net as a tree of its own below the fixed trunk. The
        AXI divider's tree already lands about 80 ps after the core sinks, and gating the merger's or
@@ -187,11 +189,12 @@ shows it closed. The status column names the run.
        balanced as a sink of the core tree. No other register of the top is gated in this release.
      - ``4_cts_clock_pins.txt`` of the top; ``make check-flat`` (insertion and skew over slices
        and top, register-file pins included)
-     - see the release 1.1 record
+     - closed: the top's only gated tree is still the AXI divider's; its register-file pins land
+       at 428.0 to 453.8 ps at SS, inside the 100 ps window (skew 81.0 ps in the release 1.1 run)
    * - P3
      - A release run with ``--release`` fails on any open row, so a release that misses a power goal
        cannot end SIGNOFF OPEN on that row alone under it.
      - low
      - A missed goal is released from a run without ``--release``, and the README says so.
      - the release procedure in the README
-     - not needed: see the release 1.1 record
+     - not needed: both goals were met, and release 1.1 ran under ``--release`` with nothing open

@@ -134,7 +134,7 @@ Budgets between the levels
 The slices are signed off on their own against the port budgets of the slice boundary in the plan
 (Timing budgets), and the top is signed off with the slices timed by their Liberty views. The
 block's ports toward the chip carry the budgets of the plan's section on ports of the top, which are
-in the SDC. The thinnest hold at a port is +52.2 ps at FF, at the output ``s_axi_rdata[21]``, and
+in the SDC. The thinnest hold at a port is +52.1 ps at FF, at the output ``s_axi_wready``, and
 the thinnest hold inside is +11.1 ps in both outlines (release 1.1's layouts). The chip must not drive an input earlier
 than the minimum input delay in the SDC.
 

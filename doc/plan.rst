@@ -618,10 +618,13 @@ that all three wrappers use; the synthesized netlist is the same apart from inst
 else in ``rtl/`` changed, and the RTL is frozen again at the release 1.1 commit. The late change above is built as an ECO in ``eco/`` and signed off (SIGNOFF PASS for
 ``hau_top_narrow``, with its netlist proved equal to the base's and the pin comparison passing).
 
-Release 1.0.1 is commit 76a3e4d, and release 1.0 was commit ba8f0e0. Release 1.0.1 adds the
-design rules above to every mode's constraints, repairs hold, setup and the design rules on the
-routed database of both levels, keeps the base's supply grid in the narrow outline, and proves the
-base top's netlist equal to its RTL. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
-it rebuilt the slice, the base top and the narrow outline to GDS; its verdicts, figures and
-duration are in the release record in ``runs/``. The sizes and margins above are the plan's, and
-the measured figures stand in the README and in ``runs/``.
+Release 1.1 is commit 5c202dd; release 1.0.1 was commit 76a3e4d and release 1.0 commit ba8f0e0.
+Release 1.1 gates every register file's clocks by their own enables, derives the hold margins
+above, places the top by wire and routability alone, and meets the power goals: 22.63 mW a slice
+against 26 mW and 120.44 mW for the unit against 130 mW, on the workload at TT, with every target
+of release 1.0.1 kept. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of it rebuilt the
+slice, the base top and the narrow outline to GDS and passed at all three levels with nothing
+pending; its verdicts, figures and duration are in the release record in ``runs/``. Still open:
+the top's hold buffers (5,621) and flat skew (81.0 ps of 100 ps), both set by the intake's skid
+registers as the clock's latest sinks, and no gate on the top's own registers. The sizes and
+margins above are the plan's, and the measured figures stand in the README and in ``runs/``.

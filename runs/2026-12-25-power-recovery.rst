@@ -34,8 +34,9 @@ The enables keep their macro pins. Runs:
   148.5 ps (FF), 34 to 37 ps of edge (SS), gates 2.4 to 7.2 um from their pins. Top: 444.5 to
   464.0 ps (SS), 36 to 37 ps of edge, gates 6.0 to 6.5 um away.
 - ``make equivalence-slice`` (placed netlist) and ``make equivalence-top`` prove the netlists with
-  the swapped gates equal to the RTL with no new setting: the checker reads both gate cells as
-  the same latch-based gate function from the Liberty.
+  the swapped gates equal to the RTL with no new setting. The RTL's ``ICGx1`` and the layout's
+  ``ICGx8DC`` are both the platform's latch-based gate (``latch_posedge_precontrol`` in their
+  Liberty); how the checker matched them was not looked into beyond its verdict.
 
 The gates in the top get no tree of their own: each is a sink of the core clock's leaf tree and
 drives its one pin. No other register of the top was gated (review finding P2).

@@ -29,3 +29,4 @@ Records
 - `Release 1.0.1: make signoff from a clean checkout <2026-12-25-release-1.0.1.rst>`_
 - `Power recovery: register-file clock gates, hold margins, top placement <2026-12-25-power-recovery.rst>`_
 - `DRC beyond the sample: two further draws at each level <2026-12-25-drc-seeds.rst>`_
+- `Release 1.1: make signoff from a clean checkout <2026-12-25-release-1.1.rst>`_

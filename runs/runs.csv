@@ -31,5 +31,8 @@ gates-1,hau_top,"da2e5a5, register-file clock gates, hold margin 3 ps, timing-dr
 gates-d3,hau_top,"release 1.0.1's top netlist and slice views with da2e5a5's scripts",global route,-,-,-,15,-,"31,505 (synthesis)",-
 gates-e,hau_top,"8e512de, placement by wire and routability alone",GDS,+69.9 (flow),0,+11.4 (flow),11,0,"31,434 (synthesis)",-
 gates-2,hau_slice,"5c202dd, gates in one module and beside their pins",GDS and sign-off,+33.9 (sign-off),0,+5.7 (sign-off),0,0,"29,727","6,616"
-gates-2,hau_top,"5c202dd, on gates-2's slice",GDS and partial sign-off,+49.4 (sign-off),0,+11.1 (sign-off),11,0,"31,434 (synthesis)","6,108"
-gates-2,hau_top_narrow,"5c202dd, ECO on gates-2's base",GDS and partial sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,434 (synthesis)","6,108"
+gates-2,hau_top,"5c202dd, on gates-2's slice",GDS and partial sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,426","6,108"
+gates-2,hau_top_narrow,"5c202dd, ECO on gates-2's base",GDS and partial sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,426","6,108"
+release-1.1,hau_slice,"5c202dd, make signoff from a clean checkout, layout equal to gates-2",GDS and release sign-off,+33.9 (sign-off),0,+5.7 (sign-off),0,0,"29,727","6,616"
+release-1.1,hau_top,"5c202dd, make signoff from a clean checkout, layout equal to gates-2",GDS and release sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,426","6,108"
+release-1.1,hau_top_narrow,"5c202dd, make signoff from a clean checkout, layout equal to gates-2",GDS and release sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,426","6,108"
