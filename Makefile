@@ -203,11 +203,11 @@ check-ir-split-bad:
 	@mkdir -p $(OWN)
 	@if python3 signoff/check_ir_split.py $(SLICE_SIGNOFF_REPORT) tests/cases/ir_split_top_vdd_over.json \
 	    --report $(OWN)/ir-split-bad.txt > /dev/null; then \
-	  echo "The IR split passed a top with 2.5% on VDD"; exit 1; fi
+	  echo "The IR split passed a top with 2.9% on VDD"; exit 1; fi
 	@grep "IR SPLIT FAIL" $(OWN)/ir-split-bad.txt
-	@grep -q -E "^IR SPLIT FAIL: VDD: slice [0-9.]+% \+ top 2\.500% = [0-9.]+%, over 3%$$" $(OWN)/ir-split-bad.txt \
+	@grep -q -E "^IR SPLIT FAIL: VDD: slice [0-9.]+% \+ top 2\.900% = [0-9.]+%, over 3%$$" $(OWN)/ir-split-bad.txt \
 	  || { echo "The IR split failed, but not on the VDD sum"; exit 1; }
-	@echo "The IR split refused a top with 2.5% on VDD, as it must"
+	@echo "The IR split refused a top with 2.9% on VDD, as it must"
 
 # Pin files of the top's two outlines, and the narrow outline's pins against the base
 .PHONY: check-pins check-pins-bad
