@@ -100,3 +100,14 @@ latest sinks of the clock; the sign-off's bar is 62.5 ps.
 
 The register files' clock gates give the power; the power record says which change gave how
 much, and why the top's hold buffers and flat skew grew.
+
+Bad inputs after the run
+------------------------
+
+``make signoff`` does not run the own checks' bad inputs. Run afterwards on the same layouts, every
+one was refused except the IR split's: its bad top report carried 2.5% on VDD, which with the
+slice's 0.31% of release 1.1 no longer sums over 3%, so the check passed it. The input now carries
+2.9% (commit ed33a48) and is refused; the check itself is unchanged. ``make check-own-bad`` (reset,
+SLVT, scan, flat timing, floorplan, IR split, register-file clock pins), ``make narrow-grid-bad``,
+``make check-pins-bad``, ``make equivalence-top-bad`` (a difference at ``chit_valid``, 2,374 points
+decided) and ``make equivalence-narrow-bad`` then refused their inputs.
