@@ -23,7 +23,7 @@ to 120.4 mW (goal: at most 130 mW) and a slice's from 35.8 mW to 22.6 mW (goal: 
 with every target of release 1.0.1 kept. In a fresh clone of that commit, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt every level to GDS: the slice, the base top and the narrow
 outline's ECO. `signoff run --release` gave SIGNOFF PASS for `hau_slice` (28 checks), `hau_top`
-(30) and `hau_top_narrow` (31, levels and the frozen table among them), with nothing pending. The base top's netlist was proved equal to its RTL with every compare point decided, and the narrow netlist's equivalence proof, the pin comparison and every own check passed. `make handoff` then built every hand-off view in 67 s. The layouts equal, bit for bit, those on which `runs/signoff.csv` was recorded, and the sign-off's record check found every main figure within 2% of them. The run took 2 h 3 min (7,358 s). See the
+(30) and `hau_top_narrow` (31, levels and the frozen table among them), with nothing pending. The base top's netlist was proved equal to its RTL with every compare point decided, and the narrow netlist's equivalence proof, the pin comparison and every own check passed. `make handoff` then built every hand-off view in 67 s. The layouts equal, bit for bit, those on which `runs/signoff.csv` was recorded, and the sign-off's record check found every main figure within 2% of them. The run took 2 h 3 min (7,358 s). The own checks' bad inputs, which `make signoff` does not run, were run afterwards; the IR split's had to be raised from 2.5% to 2.9% on the top's VDD, since the slice's lower drop no longer summed it over 3% (commit ed33a48). See the
 [release record](runs/2026-12-25-release-1.1.rst) and the
 [power record](runs/2026-12-25-power-recovery.rst).
 
