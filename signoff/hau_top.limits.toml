@@ -97,3 +97,10 @@ max = 92400
 [[goal]]
 figure = "power_mw"
 max = 130.0
+
+# Release 1.2, area recovery: the top's own standard cells, 6,107.98 um2 in release 1.1. Hold
+# buffers down by about 3,600 (about 210 um2) and the feedback multiplexers of about 2,840 registers
+# replaced by clock gates (about 230 um2 net), with about 160 um2 left for the new tree and repairs
+[[goal]]
+figure = "cell_area_um2"
+max = 5850
