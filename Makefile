@@ -97,13 +97,14 @@ TOP_OUTLINES ?= hau_top $(if $(wildcard $(BUILD)/hau_top_narrow/final/final.*),h
 
 check-own:
 	@failed=""; \
-	for target in check-reset check-vt check-scan check-flat check-floorplan check-ir-split; do \
+	for target in check-reset check-vt check-scan check-flat clock-groups check-floorplan check-ir-split; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
 
-check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad clock-pins-bad
+check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad clock-pins-bad \
+  clock-groups-bad
 
 # Four-state reset, on the RTL, with the routed slice netlist in the top's RTL, and on each top
 # outline's routed netlist with the slice netlist in it

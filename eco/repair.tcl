@@ -14,6 +14,9 @@ proc report_timing_state { } {
 
 # The base's repair aims at the top's hold margin, and so does this one
 extract_parasitics -for_timing {*}$extraction
+if { [env_var_exists_and_non_empty ROUTED_INPUTS_TCL] } {
+  source $::env(ROUTED_INPUTS_TCL)
+}
 report_timing_state
 repair_routed_timing -rounds 8 -more_rounds -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args $extraction

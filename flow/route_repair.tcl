@@ -29,6 +29,9 @@ proc report_routed_state { } {
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 extract_parasitics -for_timing {*}$extraction
+if { [env_var_exists_and_non_empty ROUTED_INPUTS_TCL] } {
+  source $::env(ROUTED_INPUTS_TCL)
+}
 report_routed_state
 repair_routed_timing -rounds 8 -more_rounds -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -extract_args $extraction
 extract_parasitics -for_timing {*}$extraction

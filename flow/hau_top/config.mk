@@ -86,6 +86,7 @@ export TOP_TIMING_SDC = $(SDC_FILE)
 # 1.0.1's top (11.3 against 11.2 ps, 0.1 ps), rounded up to 1 ps, plus 2 ps for what another layout
 # may move between the two extractions. The plan's hold margin section derives it.
 export HOLD_SLACK_MARGIN = 3
+export ROUTED_INPUTS_TCL = $(FLOW_SCRIPTS)/hau_top/routed_inputs.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Final database

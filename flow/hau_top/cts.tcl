@@ -1,8 +1,9 @@
 # Clock trunk of the top, built by hand before the tree builder grows the leaf trees. It runs from
-# clk at the southwest corner along the south edge, up the column channel to the centre of the
-# slice group, where a driver next to each slice's clock pin takes its branch, and on east along the
-# row channel into the top region. Only the top's own registers, the register files and the AXI
-# divider get trees, from the end of the trunk.
+# clk at the southwest corner along the south edge and up the column channel to the centre of the
+# slice group, where a buffer feeds a driver beside each slice's clock pin, and on east along the
+# row channel. Each group of the top's sinks gets a root driver of its own, fed from the trunk point
+# nearest to it, and the tree builder grows a tree below each root. After the tree,
+# flow/hau_top/cts_repair.tcl pads each group's feed with buffers to the plan's arrival.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -62,8 +63,8 @@ set trunk [list \
   [list clk_south_buffer [expr { ($port_x + $column_west) / 2 }] $south_y] \
   [list clk_column_buffer $centre_x $south_y] \
   [list clk_centre_buffer $centre_x [expr { $channel_middle - $row_height / 2 }]] \
-  [list clk_channel_buffer [expr { ($column_east + $east_left) / 2 }] [expr { $channel_middle - $row_height / 2 }]] \
-  [list clk_top_buffer [expr { $east_left + [um 4.0] }] [expr { $channel_middle - $row_height / 2 }]]]
+  [list clk_middle_buffer [expr { ($centre_x + ($column_east + $east_left) / 2) / 2 }] [expr { $channel_middle - $row_height / 2 }]] \
+  [list clk_channel_buffer [expr { ($column_east + $east_left) / 2 }] [expr { $channel_middle - $row_height / 2 }]]]
 
 proc place_cell { block master name x y } {
   set inst [odb::dbInst_create $block $master $name]
@@ -98,11 +99,12 @@ foreach stage $trunk {
 }
 
 # Slice branches: one driver beside each slice's clock pin, fed from the centre of the group
-# through a chain of three buffers of their own. Flat timing of the routed levels put the slices'
-# registers at 505 to 527 ps at the slow corner with a chain of six, and the top's at 435 to 488 ps.
-# Three buffers fewer take about 54 ps off the slices, which centres them on the top's registers.
+# through a buffer of its own. The slices' registers are the reference of every group's arrival,
+# since the top's groups can be padded and the slices can't. With the row channel's two roots also
+# on the centre, a chain of two put the slices' registers at 441 to 474 ps at SS in flat timing,
+# 26 ps behind the east region's tree, whose unpadded arrival sets the earliest the top can be.
 set centre_net $net_after(clk_centre_buffer)
-set chain { clk_slice_delay_0 clk_slice_delay_1 clk_slice_buffer }
+set chain { clk_slice_delay_0 clk_slice_buffer }
 set level 0
 foreach name $chain {
   set master [expr { $name eq "clk_slice_buffer" ? $branch_master : $trunk_master }]
@@ -131,17 +133,121 @@ foreach iterm $slice_pins {
   lappend trunk_cells $driver
 }
 
-# Top registers, register files and the divider's gate hang on the end of the trunk
-set leaf_net $net_after(clk_top_buffer)
-foreach iterm $top_sinks {
-  $iterm disconnect
-  $iterm connect $leaf_net
+# Sink groups of the top, by unit and place: the intake (candidate skids and the registers that
+# they load, west of the column channel), the rest of the row channel, the register gates and the
+# registers behind them, the AXI divider's gate, and the east region with the register files'
+# gates. The intake's few control registers that placement puts further east join the channel's
+# group: with them, the intake's tree spanned the channel's 300 um and came out 30 ps later on the
+# routed wires than on the estimates.
+proc sink_group { inst lower_top upper_bottom east_left column_middle } {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [string match ICG* $master] } {
+    if { [string match *u_clock_divider* $name] } {
+      return axi
+    }
+    if { ![string match *u_clock_gates* $name] } {
+      return gates
+    }
+    return east
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { [string match u_intake.* $name] && $x < $column_middle } {
+    return intake
+  }
+  if { $x < $east_left && $y > $lower_top && $y < $upper_bottom } {
+    return channel
+  }
+  return east
 }
 
-# The divider's gated clock gets its own tree, which the leaf list must name. A register file's
-# clock gate drives its one macro pin directly, sized for it in the floorplan hook, and its net
-# gets no tree: the tree builder balances the gate's clock pin by the delay behind it.
-set leaf_nets [list [$leaf_net getName]]
+set group_sinks [dict create]
+foreach iterm $top_sinks {
+  dict lappend group_sinks [sink_group [$iterm getInst] $lower_top $upper_bottom $east_left \
+    [expr { ($column_west + $column_east) / 2 }]] $iterm
+}
+
+# Feed of a group from a trunk point: repeaters at most 45 um apart along the wire to the root,
+# first along the row channel, then across it. Unbuffered, the 100 um feeds came out 15 to 40 ps
+# later on the routed wires than on the estimates that the padding goes by.
+proc repeated_feed { block master name net x0 y0 x1 y1 } {
+  set spacing [um 45.0]
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  set count [expr { int(ceil(double($length) / $spacing)) - 1 }]
+  set cells {}
+  for { set index 1 } { $index <= $count } { incr index } {
+    set along [expr { $length * $index / ($count + 1) }]
+    if { $along <= abs($x1 - $x0) } {
+      set x [expr { $x0 + ($x1 > $x0 ? $along : -$along) }]
+      set y $y0
+    } else {
+      set x $x1
+      set rest [expr { $along - abs($x1 - $x0) }]
+      set y [expr { $y0 + ($y1 > $y0 ? $rest : -$rest) }]
+    }
+    set repeater [place_cell $block $master ${name}_feed${index}_buffer $x $y]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_feed${index}_buffer_out]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend cells $repeater
+  }
+  return [list $net $cells]
+}
+
+# Root driver of each group at the middle of its sinks, in the row channel where the sinks are
+# there, and its feed from the trunk: the centre for the row channel's groups, the channel buffer
+# for the east region's
+set feeds [dict create \
+  intake clk_centre_buffer \
+  channel clk_centre_buffer \
+  gates clk_channel_buffer \
+  axi clk_channel_buffer \
+  east clk_channel_buffer]
+set root_names [dict create intake clk_intake_buffer channel clk_row_buffer gates clk_gates_buffer \
+  axi clk_axi_buffer east clk_top_buffer]
+set leaf_nets {}
+dict for {group iterms} $group_sinks {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set x_sum [expr { $x_sum + $x }]
+    set y_sum [expr { $y_sum + $y }]
+  }
+  set x [expr { $x_sum / [llength $iterms] }]
+  set y [expr { $y_sum / [llength $iterms] }]
+  if { $group in {intake channel} } {
+    set y [expr { $channel_middle - $row_height / 2 }]
+  }
+  set name [dict get $root_names $group]
+  set feeder [$block findInst [dict get $feeds $group]]
+  lassign [$feeder getLocation] feed_x feed_y
+  lassign [repeated_feed $block $trunk_master clk_$group $net_after([dict get $feeds $group]) \
+    $feed_x $feed_y $x $y] feed repeaters
+  lappend trunk_cells {*}$repeaters
+  set root [place_cell $block $branch_master $name $x $y]
+  [$root findITerm A] connect $feed
+  set root_net [odb::dbNet_create $block ${name}_out]
+  $root_net setSigType CLOCK
+  [$root findITerm Y] connect $root_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  lappend trunk_cells $root
+  if { $group ne "axi" } {
+    lappend leaf_nets [$root_net getName]
+  }
+  puts [format "Clock group %s: %d sinks, root at (%.1f, %.1f) um" $group [llength $iterms] \
+    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
+
+# Gated clocks get trees of their own, which the leaf list must name. A register file's clock
+# gate drives its one macro pin directly, sized for it in the floorplan hook, and its net gets no
+# tree: the tree builder balances the gate's clock pin by the delay behind it.
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set gated [[$inst findITerm GCLK] getNet]
@@ -157,6 +263,15 @@ foreach inst [$block getInsts] {
     if { !$drives_macro } {
       lappend leaf_nets [$gated getName]
     }
+  }
+}
+
+# The trunk's wires on twice the width and spacing. At the stock rule its coupling to the row
+# channel's signal wires moved the centre net between 41 and 57 fF from one layout to the next.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [regexp {^clk(_\w+_(buffer|delay_\d)_out|_u_slice\d)?$} [$net getName]] } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
 

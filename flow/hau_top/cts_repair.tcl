@@ -1,5 +1,21 @@
 # Timing repair on the built tree, with the port delays taken from the mean clock arrival
 
+# Each group's feed padded to its arrival, on the tree as built
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_padding.tcl]
+set padding [pad_clock_groups]
+if { [llength $padding] } {
+  global_connect
+  detailed_placement
+  foreach inst $padding {
+    $inst setPlacementStatus FIRM
+  }
+  set_dont_touch [lmap inst $padding { get_cells [$inst getName] }]
+  estimate_parasitics -placement
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(TOP_TIMING_SDC)
 
@@ -26,6 +42,18 @@ estimate_parasitics -placement
 set register_inputs [get_ports -filter "direction == input" s_axi_*]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $register_inputs
 
+# The top's sign-off times the inputs from the mean arrival of the top's own registers, and flat
+# timing from the mean of all registers, which the slices set. Hold of the core clock's inputs is
+# repaired from the earlier of the two at the fast corner.
+source [file join [file dirname [info script]] clock_groups.tcl]
+report_clock_groups $::env(REPORTS_DIR)/4_cts_clock_groups_padded.txt placement
+lassign $::clock_group_means(fast) own_mean all_mean
+set input_lead [expr { max(0.0, $own_mean - $all_mean) }]
+set core_inputs [get_ports -filter "direction == input" {cand* opreq_* opret_* ahit_* chit_* axi_phase rst_n scan_in*}]
+set_input_delay {*}[at_mean_arrival clk_core] -min [format %.1f [expr { -$input_lead }]] $core_inputs
+puts [format "Core inputs' hold timed %.1f ps early: top's mean %.1f ps, all registers' %.1f ps at FF" \
+  $input_lead $own_mean $all_mean]
+
 # Latency of the trunk's branches before repair
 proc report_branches { } {
   foreach corner {slow fast} {
@@ -48,6 +76,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Sink groups against their targets, and the skew with the slices' registers, before routing
+set group_failures [report_clock_groups $::env(REPORTS_DIR)/4_cts_clock_groups.txt placement]
+puts [read [set group_file [open $::env(REPORTS_DIR)/4_cts_clock_groups.txt]]]
+close $group_file
+
 # Register-file clock pins behind their gates: arrival and slew at both corners, before routing
 source [file join [file dirname [info script]] .. clock_pins.tcl]
 report_register_file_clocks $::env(REPORTS_DIR)/4_cts_clock_pins.txt
+if { [llength $group_failures] } {
+  utl::error FLW 875 "Clock groups off the plan: [join $group_failures {; }]"
+}

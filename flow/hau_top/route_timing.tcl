@@ -14,8 +14,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Setup only: the global route's estimates put the trees' clock wires later than extraction does,
+# by up to 35 ps at the intake's leaves, so hold repaired here buffers paths that the routed
+# database meets. Hold is repaired before on the tree's estimates and after on extracted wires.
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
