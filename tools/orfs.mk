@@ -130,7 +130,8 @@ cts-slice: place-slice
 # database the second one writes. A stage runs again when its script changes or its input is newer.
 define routed_stage
 	@mkdir -p $(BUILD)/$(1)/stamps
-	@cat flow/$(4).tcl flow/transition_margin.tcl flow/load_routed.tcl | sha256sum > $(BUILD)/$(1)/stamps/$(4).new; \
+	@cat flow/$(4).tcl flow/transition_margin.tcl flow/load_routed.tcl $(wildcard flow/$(1)/routed_inputs.tcl flow/$(1)/clock_groups.tcl \
+	  flow/$(1)/clock_plan.tcl) | sha256sum > $(BUILD)/$(1)/stamps/$(4).new; \
 	if ! cmp -s $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); then \
 	  rm -f $(3)/$(6); mv $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); \
 	else rm $(BUILD)/$(1)/stamps/$(4).new; fi
@@ -224,7 +225,8 @@ endef
 TOP_RESULTS = $(call layout_results,hau_top)
 TOP_FINAL = $(BUILD)/hau_top/final
 top_route = $(call orfs,hau_top) NUM_CORES=6
-top_hooks_4_1_cts = flow/hau_top/cts.tcl flow/hau_top/cts_repair.tcl flow/clock_pins.tcl
+top_hooks_4_1_cts = flow/hau_top/cts.tcl flow/hau_top/cts_repair.tcl flow/clock_pins.tcl flow/hau_top/clock_groups.tcl \
+  flow/hau_top/clock_plan.tcl flow/hau_top/clock_padding.tcl
 top_hooks_5_1_grt = flow/hau_top/route_timing.tcl $(TOP_TRUNK_HOOK)
 top_hooks_6_report = flow/hau_top/final.tcl
 
@@ -370,6 +372,31 @@ clock-pins-bad:
 	@tail -n 1 $(BUILD)/hau_slice/reports/clock_pins_bad.txt
 	@echo "The clock pin report refused the ICGx1 gate, as it must"
 
+# The top's clock groups on each routed outline's extracted wires, against the plan's targets and
+# the 60 ps skew bar, and once with the intake's root driver swapped to a BUFx2, which must fail
+.PHONY: clock-groups clock-groups-bad
+clock_groups_session = $(call orfs,hau_top) run RUN_SCRIPT=$(abspath flow/hau_top/report_clock_groups.tcl) \
+  RUN_LOG_NAME_STEM=clock_groups$(3) RESULTS_DIR=$(abspath $(BUILD))/$(1)/results LOG_DIR=$(abspath $(BUILD))/$(1)/logs \
+  CLOCK_DB=$(abspath $(BUILD))/$(1)/results/6_final.odb CLOCK_SDC=$(abspath $(BUILD))/$(1)/results/6_final.sdc \
+  CLOCK_SPEF=$(abspath $(BUILD))/$(1)/final/final.spef CLOCK_WIRES=extracted \
+  CLOCK_OUT=$(abspath $(BUILD))/$(1)/final/clock_groups$(3).txt $(2)
+
+clock-groups:
+	@failed=""; \
+	for outline in $(TOP_OUTLINES); do \
+	  $(call clock_groups_session,$${outline},,) > /dev/null || failed="$$failed $$outline"; \
+	  grep -E "^(slow|fast)|skew|lead|^FAIL" $(BUILD)/$${outline}/final/clock_groups.txt | sed "s/^/$$outline: /"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Clock groups failed:$$failed"; exit 1; fi
+
+clock-groups-bad:
+	@if $(call clock_groups_session,hau_top,CLOCK_BAD=1,_bad) > /dev/null; then \
+	  echo "The clock group report passed a BUFx2 intake root"; exit 1; fi
+	@grep -q "^FAIL: \(intake\|skids\|skew\)" $(BUILD)/hau_top/final/clock_groups_bad.txt \
+	  || { echo "The clock group report failed, but not on the intake"; exit 1; }
+	@grep "^FAIL" $(BUILD)/hau_top/final/clock_groups_bad.txt
+	@echo "The clock group report refused the BUFx2 intake root, as it must"
+
 # A slice whose clock wires have eight times their resistance must fail on insertion or skew
 check-flat-bad:
 	@mkdir -p $(FLAT)/bad
@@ -506,7 +533,8 @@ narrow-route: $(NARROW_RESULTS)/5_2_route.odb
 $(NARROW_RESULTS)/5_2_route.odb: $(NARROW_RESULTS)/5_1_grt.odb
 	$(orfs_narrow) do-5_2_route
 
-$(eval $(call narrow_step,repair,5_2_repair.odb,$(NARROW_RESULTS)/5_2_route.odb flow/transition_margin.tcl flow/load_routed.tcl))
+$(eval $(call narrow_step,repair,5_2_repair.odb,$(NARROW_RESULTS)/5_2_route.odb flow/transition_margin.tcl flow/load_routed.tcl \
+  flow/hau_top/routed_inputs.tcl flow/hau_top/clock_groups.tcl flow/hau_top/clock_plan.tcl))
 
 # Transition limits that the repair left, by the base's own ECO, then the fillers
 $(NARROW)/stamps/limits_eco: FORCE $(NARROW_RESULTS)/5_2_repair.odb
