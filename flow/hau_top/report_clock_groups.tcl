@@ -29,6 +29,7 @@ switch $::env(CLOCK_WIRES) {
 }
 if { [env_var_exists_and_non_empty CLOCK_BAD] } {
   set root [[ord::get_db_block] findInst clk_intake_buffer]
+  $root setDoNotTouch 0
   $root swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   puts "Bad input: clk_intake_buffer is BUFx2_ASAP7_75t_R"
 }
