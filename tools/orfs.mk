@@ -533,3 +533,159 @@ narrow-final: $(NARROW_RESULTS)/5_route.odb
 picture-narrow:
 	klayout -zz -r flow/picture.py -rd def=$(NARROW_FINAL)/final.def -rd png=$(NARROW_FINAL)/final.png \
 	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off
+
+# ---------------------------------------------------------------------------------------------------
+# Reports on a finished build: hold buffers by stage and endpoint group, hold on the global route's
+# estimates against extracted wires, and cell area by kind. They read the databases of REPORT_FROM,
+# this build unless another is named, and write to $(BUILD)/own/reports.
+.PHONY: hold-buffers hold-buffers-bad hold-estimates-top hold-estimates-bad cell-area cell-area-bad
+REPORT_FROM ?= $(BUILD)
+REPORTS_OWN = $(abspath $(BUILD))/own/reports
+report_results = $(abspath $(REPORT_FROM))/$(1)/results
+
+# A session in the flow's setting that reads REPORT_FROM's results and logs to its own folder
+report_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
+  SLICE_VIEWS=$(abspath $(REPORT_FROM))/hau_slice/views \
+  WORK_HOME=$(abspath $(REPORT_FROM))/$(1) RESULTS_DIR=$(call report_results,$(1)) \
+  LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects
+
+# Databases of the stages, in flow order, with the names of the columns of the report
+HOLD_STAGES = 2_1_floorplan:floorplan 3_place:place 4_cts:cts 5_1_grt:grt 5_2_route:route 5_2_repair:repair \
+  5_3_fillcell:eco 6_final:final
+HOLD_REPORTS = $(REPORTS_OWN)/hold-buffers
+
+hold-buffers:
+	@for level in hau_slice hau_top; do \
+	  mkdir -p $(HOLD_REPORTS)/$$level; \
+	  stages=""; \
+	  for stage in $(HOLD_STAGES); do \
+	    db=$(call report_results,$$level)/$${stage%%:*}.odb; out=$(HOLD_REPORTS)/$$level/$${stage%%:*}.tsv; \
+	    test -f $$db || { echo "$$db is missing"; exit 1; }; \
+	    rm -f $$out; \
+	    $(call report_orfs,$$level,$(HOLD_REPORTS)/$$level) run RUN_SCRIPT=$(abspath flow/report_hold_buffers.tcl) \
+	      RUN_LOG_NAME_STEM=inventory_$${stage%%:*} HOLD_DB=$$db HOLD_OUT=$$out > /dev/null; \
+	    test -f $$out || { echo "The hold buffer inventory of $$db failed"; exit 1; }; \
+	    stages="$$stages --stage $${stage##*:}=$$out"; \
+	  done; \
+	  python3 flow/hold_buffers.py --level $$level $$stages --endpoints-of grt \
+	    --endpoints-out $(HOLD_REPORTS)/$$level/grt_endpoints.txt \
+	    --final-endpoints-out $(HOLD_REPORTS)/$$level/final_endpoints.txt --out $(HOLD_REPORTS)/$$level/draft.txt \
+	    > /dev/null || exit 1; \
+	  rm -f $(HOLD_REPORTS)/$$level/final_paths.tsv; \
+	  $(call report_orfs,$$level,$(HOLD_REPORTS)/$$level) run RUN_SCRIPT=$(abspath flow/report_hold_slack.tcl) \
+	    RUN_LOG_NAME_STEM=final_paths HOLD_DB=$(call report_results,$$level)/6_final.odb \
+	    HOLD_SDC=$(call report_results,$$level)/6_final.sdc HOLD_WIRES=spef \
+	    HOLD_SPEF=$(call report_results,$$level)/6_final.spef \
+	    HOLD_ENDPOINTS=$(HOLD_REPORTS)/$$level/final_endpoints.txt HOLD_OUT=$(HOLD_REPORTS)/$$level/final_paths.tsv \
+	    > /dev/null; \
+	  test -f $(HOLD_REPORTS)/$$level/final_paths.tsv || { echo "Hold paths of the final $$level failed"; exit 1; }; \
+	  python3 flow/hold_buffers.py --level $$level $$stages --timing $(HOLD_REPORTS)/$$level/final_paths.tsv \
+	    --source $(abspath $(REPORT_FROM)) --out $(HOLD_REPORTS)/$$level/hold_buffers.txt || exit 1; \
+	done
+
+# The top's final inventory with one endpoint line short of a field must be refused
+hold-buffers-bad:
+	@test -f $(HOLD_REPORTS)/hau_top/6_final.tsv || { echo "Run make hold-buffers first"; exit 1; }
+	@mkdir -p $(HOLD_REPORTS)/bad
+	awk -F '\t' -v OFS='\t' '$$1 == "endpoint" && !done { NF = 6; done = 1 } { print }' \
+	  $(HOLD_REPORTS)/hau_top/6_final.tsv > $(HOLD_REPORTS)/bad/6_final.tsv
+	@if python3 flow/hold_buffers.py --level hau_top --stage final=$(HOLD_REPORTS)/bad/6_final.tsv \
+	    --out $(HOLD_REPORTS)/bad/hold_buffers.txt 2> $(HOLD_REPORTS)/bad/error.txt; then \
+	  echo "The hold buffer report passed an endpoint line short of a field"; exit 1; fi
+	@cat $(HOLD_REPORTS)/bad/error.txt
+	@grep -q "expected 7 fields, found 6" $(HOLD_REPORTS)/bad/error.txt \
+	  || { echo "The hold buffer report failed, but not on the short line"; exit 1; }
+	@echo "The hold buffer report refused the short endpoint line, as it must"
+
+# Hold of the endpoints that the top's global route repair buffered, on four views: the global
+# route stage replayed from the clock tree's database without its hold repair, on estimates and
+# after a detailed route on extracted wires, and the flow's own global route and routed databases
+HOLD_ESTIMATES = $(REPORTS_OWN)/hold-estimates
+REPLAY = $(HOLD_ESTIMATES)/replay
+replay_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/hau_top/config.mk) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
+  SLICE_VIEWS=$(abspath $(REPORT_FROM))/hau_slice/views \
+  WORK_HOME=$(REPLAY) RESULTS_DIR=$(REPLAY)/results LOG_DIR=$(REPLAY)/logs \
+  REPORTS_DIR=$(REPLAY)/reports OBJECTS_DIR=$(REPLAY)/objects \
+  POST_TAPCELL_TCL=$(abspath $(TOP_REPAIR_HOOK)) PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOP_TRUNK_HOOK))
+
+define hold_view
+	rm -f $(HOLD_ESTIMATES)/$(3).tsv
+	$(call report_orfs,hau_top,$(HOLD_ESTIMATES)) run RUN_SCRIPT=$(abspath flow/report_hold_slack.tcl) \
+	  RUN_LOG_NAME_STEM=$(3) HOLD_DB=$(1) HOLD_SDC=$(call report_results,hau_top)/5_1_grt.sdc HOLD_WIRES=$(2) \
+	  HOLD_ENDPOINTS=$(HOLD_ESTIMATES)/endpoints.txt HOLD_OUT=$(HOLD_ESTIMATES)/$(3).tsv > /dev/null
+	@test -f $(HOLD_ESTIMATES)/$(3).tsv || { echo "The hold table $(3) failed"; exit 1; }
+endef
+
+hold-estimates-top:
+	@test -f $(HOLD_REPORTS)/hau_top/grt_endpoints.txt -a -f $(HOLD_REPORTS)/hau_top/5_1_grt.tsv \
+	  || { echo "Run make hold-buffers first"; exit 1; }
+	@head -n 1 $(HOLD_REPORTS)/hau_top/hold_buffers.txt | grep -qF " in $(abspath $(REPORT_FROM))" \
+	  || { echo "The hold buffer inventory is not of $(abspath $(REPORT_FROM)): run make hold-buffers on it first"; exit 1; }
+	@for stage in 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb; do \
+	  test -f $(call report_results,hau_top)/$$stage || { echo "$(call report_results,hau_top)/$$stage is missing"; exit 1; }; \
+	done
+	@rm -rf $(REPLAY) && mkdir -p $(REPLAY)/results
+	cp $(HOLD_REPORTS)/hau_top/grt_endpoints.txt $(HOLD_ESTIMATES)/endpoints.txt
+	ln -s $(call report_results,hau_top)/4_cts.odb $(call report_results,hau_top)/4_cts.sdc $(REPLAY)/results/
+	$(replay_orfs) run RUN_SCRIPT=$(FLOW_HOME)/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
+	  POST_GLOBAL_ROUTE_TCL=$(abspath flow/replay_route_timing.tcl) \
+	  HOLD_ENDPOINTS=$(HOLD_ESTIMATES)/endpoints.txt HOLD_OUT=$(HOLD_ESTIMATES)/global_before.tsv > /dev/null
+	@test -f $(REPLAY)/results/5_1_grt.odb -a -f $(HOLD_ESTIMATES)/global_before.tsv \
+	  || { echo "The replay of the global route failed"; exit 1; }
+	@grep -h -E "^Hold buffers of the setup repair|^worst slack min|^tns min" $(REPLAY)/logs/5_1_grt.log
+	$(replay_orfs) run RUN_SCRIPT=$(FLOW_HOME)/scripts/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route > /dev/null
+	@test -f $(REPLAY)/results/5_2_route.odb || { echo "The replay's detailed route failed"; exit 1; }
+	$(call hold_view,$(REPLAY)/results/5_2_route.odb,extracted,extracted_before)
+	$(call hold_view,$(call report_results,hau_top)/5_1_grt.odb,global,global_after)
+	$(call hold_view,$(call report_results,hau_top)/5_2_route.odb,extracted,extracted_after)
+	python3 flow/hold_estimates.py --inventory $(HOLD_REPORTS)/hau_top/5_1_grt.tsv \
+	  --global-before $(HOLD_ESTIMATES)/global_before.tsv --extracted-before $(HOLD_ESTIMATES)/extracted_before.tsv \
+	  --global-after $(HOLD_ESTIMATES)/global_after.tsv --extracted-after $(HOLD_ESTIMATES)/extracted_after.tsv \
+	  --source $(abspath $(REPORT_FROM)) --out $(HOLD_ESTIMATES)/hold_estimates.txt
+
+# The flow's routed table with one endpoint's path taken out must be refused
+hold-estimates-bad:
+	@test -f $(HOLD_ESTIMATES)/extracted_after.tsv || { echo "Run make hold-estimates-top first"; exit 1; }
+	@mkdir -p $(HOLD_ESTIMATES)/bad
+	awk -F '\t' '$$1 == "path" && !done { done = 1; next } { print }' $(HOLD_ESTIMATES)/extracted_after.tsv \
+	  > $(HOLD_ESTIMATES)/bad/extracted_after.tsv
+	@if python3 flow/hold_estimates.py --inventory $(HOLD_REPORTS)/hau_top/5_1_grt.tsv \
+	    --global-before $(HOLD_ESTIMATES)/global_before.tsv --extracted-before $(HOLD_ESTIMATES)/extracted_before.tsv \
+	    --global-after $(HOLD_ESTIMATES)/global_after.tsv --extracted-after $(HOLD_ESTIMATES)/bad/extracted_after.tsv \
+	    --out $(HOLD_ESTIMATES)/bad/hold_estimates.txt 2> $(HOLD_ESTIMATES)/bad/error.txt; then \
+	  echo "The hold estimate report passed a table short of an endpoint"; exit 1; fi
+	@cat $(HOLD_ESTIMATES)/bad/error.txt
+	@grep -q "does not match" $(HOLD_ESTIMATES)/bad/error.txt \
+	  || { echo "The hold estimate report failed, but not on the missing endpoint"; exit 1; }
+	@echo "The hold estimate report refused the table short of an endpoint, as it must"
+
+# Cell area of each top outline's final DEF by kind, whose total must equal its sign-off's
+CELL_AREA = $(REPORTS_OWN)/cell-area
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+cell_area = python3 flow/cell_area.py --def $(1) --signoff $(2) --out $(3) \
+  $(foreach vt,R L SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  --lef $(ASAP7)/lef/fakeregfile_128x64.lef --lef $(abspath $(REPORT_FROM))/hau_slice/views/hau_slice.lef \
+  $(foreach lib,$(wildcard $(foreach vt,RVT LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_*)),--lib $(lib))
+
+cell-area:
+	@mkdir -p $(CELL_AREA)
+	@for outline in hau_top hau_top_narrow; do \
+	  $(call cell_area,$(abspath $(REPORT_FROM))/$$outline/final/final.def,$(abspath $(REPORT_FROM))/signoff/$$outline/report.json,$(CELL_AREA)/$$outline.txt) \
+	    || exit 1; \
+	done
+
+# The top's final DEF less one inverter, whose total then falls short of the sign-off's
+cell-area-bad:
+	@mkdir -p $(CELL_AREA)/bad
+	python3 tests/cases/def_drop_cell.py $(abspath $(REPORT_FROM))/hau_top/final/final.def $(CELL_AREA)/bad/final.def INVx1
+	@if $(call cell_area,$(CELL_AREA)/bad/final.def,$(abspath $(REPORT_FROM))/signoff/hau_top/report.json,$(CELL_AREA)/bad/hau_top.txt) \
+	    2> $(CELL_AREA)/bad/error.txt; then \
+	  echo "The cell area report passed a DEF one inverter short"; exit 1; fi
+	@cat $(CELL_AREA)/bad/error.txt
+	@grep -q "differs from the sign-off's" $(CELL_AREA)/bad/error.txt \
+	  || { echo "The cell area report failed, but not on the total"; exit 1; }
+	@echo "The cell area report refused the DEF one inverter short, as it must"
