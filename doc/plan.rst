@@ -416,50 +416,132 @@ of the same length.
 Clock tree
 ----------
 
-``clk`` enters at the southwest corner. The trunk runs on M6 and M7 with strong buffers to the
-centre of the slice group, feeds the four slice clock pins there, and continues east to the top
-region and the AXI divider. The farthest top register, at the northeast corner of the area west of
-the strip (386.9, 213.8 um), is about 385 + 214 = 600 um of route from the clock pin at x = 2.0 um.
-At about 0.65 ps per um for the buffered trunk in the slow corner (again a planning figure) the
-trunk takes about 390 ps, and three buffer levels of local distribution about 120 ps, so that
-register is reached in 470 to 550 ps against the 595 ps limit. The margin is thin and is watched
-from the first clock tree on.
+``clk`` enters at the southwest corner. A trunk of ``BUFx12f`` buffers on M6 and M7, at twice the
+stock width and spacing, runs along the south strip and up the column channel to the centre of the
+slice group. There one buffer feeds a driver beside each slice's clock pin, and the trunk goes on
+east along the row channel to a channel buffer at 228 um. Every group of the top's sinks has a root
+driver of its own at the middle of its sinks, fed from the trunk point nearest to it through
+repeaters at most 45 um apart, and the tree builder grows a tree below each root and below each
+gate that drives registers. The slices' own trees are fixed once they are routed, so their
+registers are the reference, and the top's groups are brought to them.
 
-=====================================  ================  ===============
-Sink                                   Insertion target  Limit
-=====================================  ================  ===============
-every clk_core register and macro      about 500 ps      595 ps
-every clk_axi register                 about 500 ps      715 ps
-skew across slices and top             within 100 ps     100 ps
-=====================================  ================  ===============
+===============  ==============================================  =====  ================  ===========
+Group            Sinks and place                                 Count  Fed from          Root
+===============  ==============================================  =====  ================  ===========
+intake           candidate skids at the west pins, and the       419    centre            ``clk_intake_buffer``
+                 intake's registers west of the column channel
+                 that they load (the bus and port registers)
+channel          the rest of the row channel: the slice link's   1,337  centre            ``clk_row_buffer``
+                 fork and branches, the result arbiter, and the
+                 intake's control registers placed further east
+east             the east region: merger, coalescer, launcher,   4,862  channel buffer    ``clk_top_buffer``
+                 registers and reset pipelines, and the gates
+                 of the four register files
+gates            the register gates of the merger, coalescer,    -      channel buffer    ``clk_gates_buffer``
+                 launcher and slice link, and the registers
+                 behind them
+axi              the AXI divider's gate and the 102 registers    102    channel buffer    ``clk_axi_buffer``
+                 behind it
+slices           the four slice clock pins                       4      centre, through   ``clk_u_slice*_buffer``
+                                                                        one buffer
+===============  ==============================================  =====  ================  ===========
 
-Since release 1.1 every register file's clock pins sit behind their own clock gates (see
-Memories). Each gate drives its one pin directly, sized to ``ICGx8DC_ASAP7_75t_L`` in the layout
-(about 30 ps and a 40 ps edge into the 25 fF pin at SS) and placed beside the pin, and the tree
-builder taps its clock pin earlier by that delay, so the pins stay inside the window of the
-registers. The slice's own tree stays where it was (registers at 222 ps on average at SS against
-225 ps in release 1.0.1). Flat timing of the routed top with its slices (``make check-flat`` on
-the layouts of release 1.1) gives:
+The counts are those of the unchanged netlist. A register-file gate drives its one macro pin
+directly, sized to ``ICGx8DC_ASAP7_75t_L`` and placed beside the pin (see Memories), and the tree
+builder taps its clock pin earlier by the gate's delay.
 
-===============================  =================  =================  ============
-Sinks                            SS                 FF                 Slew, SS/FF
-===============================  =================  =================  ============
-every clk_core sink              428.0 to 509.0 ps  254.9 to 330.7 ps  -
-top register files' clock pins   428.0 to 453.8 ps  254.9 to 271.2 ps  34 / 17 ps
-slices' register files' pins     444.3 to 453.5 ps  268.0 to 276.1 ps  35 / 19 ps
-===============================  =================  =================  ============
+Targets
+~~~~~~~
 
-Release 1.0.1 had every clk_core sink at 438.4 to 502.5 ps (SS), 64.1 ps of skew; release 1.1
-has 81.0 ps. The latest sinks are the intake's skid registers at the west pins, the farthest point
-of the top's leaf tree, which starts in the east region. Each level's flow prints every
-register-file clock pin's arrival and slew at both corners after the clock tree, and stops before
-routing when one is over the 60 ps clock slew bar.
+The slices' registers lie 31 ps apart at SS (22 ps at FF) from their own trees, and the skew across
+slices and top must stay within 60 ps at both corners. Each group is padded to a target against the
+mean of the slices' registers: the skids and the registers they load a little ahead, the rest on
+it. Flat timing of the routed levels finds the slices' registers 13.5 ps (SS) and 11.0 ps (FF) later
+than the slice's own report does, which times them from an ideal edge at its pin, and the flow adds
+that offset to the slice's figures.
 
-We balance every sink to about 500 ps, so that all of them fall within 450 to 550 ps and the skew
-stays within 100 ps. A slice's own tree is kept near 250 ps, and the trunk reaches the slice clock
-pins at about 250 ps. Short branches, such as the candidate skids about 100 um from the clock pin,
-are padded. The AXI registers are balanced into the same window, since every crossing between the
-two clocks is timed in one core cycle. That leaves 215 ps under the 715 ps limit of ``clk_axi``.
+=========  ===============  ===============  =============================================
+Group      SS target        FF target        Tolerance on the group's mean, SS / FF
+=========  ===============  ===============  =============================================
+east       -4 ps            -4 ps            15 / 15 ps
+channel    -4 ps            -4 ps            15 / 15 ps
+gates      -4 ps            -4 ps            15 / 15 ps
+axi        -4 ps            -4 ps            15 / 15 ps
+intake     -24 ps           -16 ps           12 / 12 ps
+=========  ===============  ===============  =============================================
+
+The skids must also lead the mean of the top's own registers by at least 10 ps at SS and 8 ps at
+FF (see the hold leads below).
+
+Padding goes in as ``BUFx12f`` buffers just ahead of a group's root driver, beside it, until the
+group's mean at SS is within half a buffer (9 ps) of its target. The padding's drift from SS to FF
+is small here: a padding buffer scales by 0.60 from SS to FF and the trunk with its repeaters by
+0.61 to 0.62, so six buffers of padding (105 ps at SS) land about 2 ps early at FF against an
+unpadded group. The FF targets are the SS ones scaled by the 0.61 of the slices' registers, less
+that drift, rounded. On release 1.2's first routed tree the groups' FF to SS ratios came out at
+0.604 (axi, 2 buffers) to 0.616 (slices), all within 5 ps of the FF targets.
+
+The tree is built and padded on placement estimates, which see the tree builder's trees lighter
+than extraction does. Each group carries an allowance, the gain of its mean from the estimate to
+the routed, extracted wires, measured on the first routed tree with the repeaters: slices +1.8 ps,
+east +24.1, channel +34.2, axi +21.6 and intake +17.3 ps at SS. On the next layout the estimates
+with their allowances then foretold every group's routed mean within 3.2 ps. Before the repeaters,
+the 100 um unbuffered feeds moved by 15 to 40 ps between estimate and extraction, and from one
+layout to the next.
+
+After the tree's repair the flow prints each group's arrival range at both corners on the
+estimates with their allowances (``4_cts_clock_groups.txt``), and stops before routing when a group
+is off its target by more than its tolerance, the skew with the slices' registers is over 60 ps,
+or the skids lead by too little. ``make clock-groups`` prints the same on each routed outline's
+extracted wires and fails on the same rules. ``make check-flat`` times every sink flat, against the
+requirement's bar of 100 ps for the skew and the limits of 595 ps (``clk_core``) and 715 ps
+(``clk_axi``) for insertion.
+
+Hold leads
+~~~~~~~~~~
+
+Where two groups meet, hold asks the launching side to be no earlier than the capturing side less
+what the data path covers. The lead that a boundary needs is the 8 ps hold uncertainty, the 3 ps
+hold margin, and the 5% derates on the clock path that the two sides do not share, against the
+launching register's clock-to-output and the path. The figures are at FF, where hold binds.
+
+=================================  ==========================  ===========================================
+Boundary                           Which side is earlier       Lead needed at FF
+=================================  ==========================  ===========================================
+ports to skids                     skids, by 6 ps at least     8 + 3 + 26 (5% of both full clock paths,
+                                                               about 270 ps each, since the port's reference
+                                                               register earns no reconvergence credit)
+                                                               + 7 (hold time) - 38 (input buffer and
+                                                               enable mux) = 6 ps
+skids to the intake's registers    neither                     8 + 3 + 2 (the last leaf stage) = 13 ps,
+                                                               within the 25 ps clock-to-output alone
+skids and intake to the merger     intake, by 16 ps            8 + 3 + 18 (from the centre on) + 16 = 45 ps,
+                                                               against 25 ps of clock-to-output and the
+                                                               300 um path east
+slices to arbiter and coalescer    slices' pins, by 140 ps     the slices' outputs change at least 176 ps
+                                                               after their pin, against 8 + 3 + 15 + 7 ps
+                                                               past the capture
+top to slices                      top, by 125 ps              the slices' inputs hold up to 120 ps past
+                                                               their pin, so the launch needs 8 + 3 + 11
+                                                               + 120 - 25 ps = 117 ps after the pin
+clk_core to clk_axi                neither                     8 + 3 + 15 (from the channel buffer on)
+                                                               = 26 ps, within clock-to-output and path
+=================================  ==========================  ===========================================
+
+The minimum input delay stays at the port budget's 0, and the skids' clock meets it: the skids'
+target of 24 ps ahead of the slices puts them about 26 ps ahead of the top's mean at SS and 17 ps
+at FF.
+
+Two means
+~~~~~~~~~
+
+The flow and the top's sign-off time the inputs from the mean arrival of the top's own registers,
+which the east region sets. ``make check-flat`` times them from the mean of all registers, which the
+slices' 43,000 set. On the first routed tree the two means lay 0.4 ps apart at SS and 1.7 ps at FF,
+and the skids led them by 26.6 and 27.0 ps at SS and by 16.7 and 18.4 ps at FF. The flow repairs the
+inputs' hold from the earlier of the two means at FF, on the tree's estimates and again on the
+routed database's extracted wires. The register gates move the top's mean by where their subtrees
+land, so both means are taken again once the gates are in (see Status).
 
 Design rules
 ------------
