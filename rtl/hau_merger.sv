@@ -8,6 +8,7 @@ module hau_merger
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         merge_enable,
 
   input  logic [1:0]   lookup_valid,
@@ -432,13 +433,23 @@ module hau_merger
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < TAGS; entry++) begin
       entry_mask[entry] <= mask_next[entry];
-      if (first_free[entry]) begin
-        entry_key[entry] <= first_key;
-        mergeable[entry] <= merge_enable;
-      end else if (second_free[entry]) begin
-        entry_key[entry] <= compare_key[1];
-        mergeable[entry] <= merge_enable;
-      end
+    end
+  end
+
+  // Key and mergeable bit of each entry, behind a clock gate of their own
+  for (genvar entry = 0; entry < TAGS; entry++) begin : g_entry_key
+    logic key_clk;
+
+    hau_clock_gate u_key_gate (
+      .clk(clk),
+      .enable(first_free[entry] | second_free[entry]),
+      .test_enable(scan_en),
+      .gated_clk(key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      entry_key[entry] <= first_free[entry] ? first_key : compare_key[1];
+      mergeable[entry] <= merge_enable;
     end
   end
 

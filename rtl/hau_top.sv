@@ -212,6 +212,7 @@ module hau_top
   hau_merger u_merger (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .merge_enable(merge_enable),
     .lookup_valid(lookup_valid),
     .lookup_key0(lookup_key0),
