@@ -4,6 +4,7 @@ module hau_slice_link
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [1:0]   assign_valid,
   input  logic [4:0]   assign_tag0,
@@ -63,10 +64,21 @@ module hau_slice_link
         slice_clear_tag0[TAG_BITS*slice +: TAG_BITS] <= clear_tag0;
         slice_clear_tag1[TAG_BITS*slice +: TAG_BITS] <= clear_tag1;
       end
-      if (load_block) begin
-        slice_block_tag[TAG_BITS*slice +: TAG_BITS] <= block_tag;
-        slice_block_data[BLOCK_DATA_BITS*slice +: BLOCK_DATA_BITS] <= block_data;
-      end
+    end
+
+    // Block branch, clocked only for a slice in the mask
+    logic block_clk;
+
+    hau_clock_gate u_block_gate (
+      .clk(clk),
+      .enable(load_block),
+      .test_enable(scan_en),
+      .gated_clk(block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      slice_block_tag[TAG_BITS*slice +: TAG_BITS] <= block_tag;
+      slice_block_data[BLOCK_DATA_BITS*slice +: BLOCK_DATA_BITS] <= block_data;
     end
   end
 

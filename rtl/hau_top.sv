@@ -262,6 +262,7 @@ module hau_top
   hau_slice_link u_slice_link (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .assign_valid(link_assign_valid),
     .assign_tag0(link_assign_tag0),
     .assign_tag1(link_assign_tag1),
