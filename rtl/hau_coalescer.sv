@@ -63,24 +63,43 @@ module hau_coalescer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each buffer entry loads through a clock gate of its own
+  logic [3:0] head_load;
+  logic [3:0] tail_load;
+
+  always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      if (head_valid[slice] && !take[slice]) begin
-        if (capture[slice]) begin
-          tail_shader[slice] <= slice_shader[slice];
-          tail_data[slice] <= slice_data[slice];
-        end
-      end else if (tail_valid[slice]) begin
-        head_shader[slice] <= tail_shader[slice];
-        head_data[slice] <= tail_data[slice];
-        if (capture[slice]) begin
-          tail_shader[slice] <= slice_shader[slice];
-          tail_data[slice] <= slice_data[slice];
-        end
-      end else if (capture[slice]) begin
-        head_shader[slice] <= slice_shader[slice];
-        head_data[slice] <= slice_data[slice];
-      end
+      head_load[slice] = !(head_valid[slice] && !take[slice]) && (tail_valid[slice] || capture[slice]);
+      tail_load[slice] = capture[slice] && ((head_valid[slice] && !take[slice]) || tail_valid[slice]);
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_buffer
+    logic head_clk;
+    logic tail_clk;
+
+    hau_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load[slice]),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    hau_clock_gate u_tail_gate (
+      .clk(clk),
+      .enable(tail_load[slice]),
+      .test_enable(scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_shader[slice] <= tail_valid[slice] ? tail_shader[slice] : slice_shader[slice];
+      head_data[slice] <= tail_valid[slice] ? tail_data[slice] : slice_data[slice];
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_shader[slice] <= slice_shader[slice];
+      tail_data[slice] <= slice_data[slice];
     end
   end
 
