@@ -440,6 +440,7 @@ module hau_coalescer
   hau_launcher u_launcher (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .bin_closed(bin_closed),
     .bin_count(bin_count),
     .bin_key(bin_key),

@@ -1,12 +1,15 @@
 // Sends closed bins out on the any-hit port, one SRAM read a cycle, as consecutive beats with
 // ahit_last on the final one. Reads are issued only while the output queue (the port register
 // and two more entries) has room for everything already in flight, so ahit_ready held low
-// never loses or repeats a beat. A bin is released when its last beat is transferred.
+// never loses or repeats a beat. A bin is released when its last beat is transferred. Registers
+// without a reset load through clock gates, and those with one keep their enables in logic, so
+// that a reset reaches them whatever the port does.
 module hau_launcher
   import hau_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Bin state from the coalescer
   input  logic [7:0]  bin_closed,
@@ -56,10 +59,12 @@ module hau_launcher
   logic       issue;
   logic       final_read;
   logic       load;
+  logic       start;
 
   assign issue = active && (3'(queue_count) + 3'(arrive_valid) < 3'(QUEUE_DEPTH));
   assign final_read = issue && read_index == final_index;
   assign load = !active || final_read;
+  assign start = load && pick_valid;
 
   assign read_enable[0] = issue && !read_index[0];
   assign read_enable[1] = issue && read_index[0];
@@ -68,7 +73,7 @@ module hau_launcher
 
   always_comb begin
     bin_launch = '0;
-    if (load && pick_valid) begin
+    if (start) begin
       bin_launch[pick] = 1'b1;
     end
   end
@@ -78,7 +83,7 @@ module hau_launcher
       active <= 1'b0;
       launch_pointer <= '0;
     end else begin
-      if (load && pick_valid) begin
+      if (start) begin
         active <= 1'b1;
         launch_pointer <= pick + 3'd1;
       end else if (final_read) begin
@@ -87,15 +92,34 @@ module hau_launcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load && pick_valid) begin
-      active_bin <= pick;
-      active_shader <= bin_key[pick];
-      final_index <= 5'(bin_count[pick] - 6'd1);
-      read_index <= '0;
-    end else if (issue) begin
-      read_index <= read_index + 5'd1;
-    end
+  // Bin parameters, loaded at the start of a bin
+  logic start_clk;
+
+  hau_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    active_bin <= pick;
+    active_shader <= bin_key[pick];
+    final_index <= 5'(bin_count[pick] - 6'd1);
+  end
+
+  // Read index
+  logic index_clk;
+
+  hau_clock_gate u_index_gate (
+    .clk(clk),
+    .enable(start || issue),
+    .test_enable(scan_en),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    read_index <= start ? '0 : read_index + 5'd1;
   end
 
   // SRAM read data arrives the cycle after the read
@@ -112,13 +136,20 @@ module hau_launcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      arrive_pair <= read_index[0];
-      arrive_last <= final_read;
-      arrive_bin <= active_bin;
-      arrive_shader <= active_shader;
-    end
+  logic arrive_clk;
+
+  hau_clock_gate u_arrive_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    arrive_pair <= read_index[0];
+    arrive_last <= final_read;
+    arrive_bin <= active_bin;
+    arrive_shader <= active_shader;
   end
 
   // Output queue, entry 0 is the port register
@@ -129,6 +160,8 @@ module hau_launcher
   logic [2:0]             queue_bin [QUEUE_DEPTH];
   logic                   pop;
   logic [1:0]             push_position;
+  logic [QUEUE_DEPTH-1:0] push;
+  logic [QUEUE_DEPTH-1:0] shift;
 
   assign pop = queue_valid[0] && ahit_ready;
   assign push_position = queue_count - 2'(pop);
@@ -137,6 +170,13 @@ module hau_launcher
     queue_count = '0;
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       queue_count = queue_count + 2'(queue_valid[entry]);
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      push[entry] = arrive_valid && push_position == 2'(entry);
+      shift[entry] = pop && entry < QUEUE_DEPTH - 1;
     end
   end
 
@@ -154,16 +194,28 @@ module hau_launcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (arrive_valid && push_position == 2'(entry)) begin
+  // Entry data, each entry behind its own gate
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    hau_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push[entry] || shift[entry]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    if (entry < QUEUE_DEPTH - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        queue_data[entry] <= push[entry] ? read_data[arrive_pair] : queue_data[entry+1];
+        queue_shader[entry] <= push[entry] ? arrive_shader : queue_shader[entry+1];
+        queue_bin[entry] <= push[entry] ? arrive_bin : queue_bin[entry+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
         queue_data[entry] <= read_data[arrive_pair];
         queue_shader[entry] <= arrive_shader;
         queue_bin[entry] <= arrive_bin;
-      end else if (pop && entry < QUEUE_DEPTH - 1) begin
-        queue_data[entry] <= queue_data[entry+1];
-        queue_shader[entry] <= queue_shader[entry+1];
-        queue_bin[entry] <= queue_bin[entry+1];
       end
     end
   end
