@@ -93,17 +93,18 @@ last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/
 TOP_OUTLINES ?= hau_top $(if $(wildcard $(BUILD)/hau_top_narrow/final/final.*),hau_top_narrow)
 
 .PHONY: check-own check-own-bad check-reset check-vt check-scan check-scan-slice \
-  check-scan-top check-reset-bad check-vt-bad check-scan-bad check-ir-split check-ir-split-bad
+  check-scan-top check-reset-bad check-vt-bad check-scan-bad check-ir-split check-ir-split-bad \
+  check-launcher-reset check-launcher-reset-bad
 
 check-own:
 	@failed=""; \
-	for target in check-reset check-vt check-scan check-flat check-floorplan check-ir-split; do \
+	for target in check-reset check-launcher-reset check-vt check-scan check-flat check-floorplan check-ir-split; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
 
-check-own-bad: check-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad clock-pins-bad
+check-own-bad: check-reset-bad check-launcher-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad clock-pins-bad
 
 # Four-state reset, on the RTL, with the routed slice netlist in the top's RTL, and on each top
 # outline's routed netlist with the slice netlist in it
@@ -114,6 +115,20 @@ check-reset:
 	$(foreach outline,$(TOP_OUTLINES),signoff/check_reset.sh $(OWN)/reset-$(outline)-netlist \
 	  --slice-netlist $(SLICE_NETLIST) --top-netlist $(BUILD)/$(outline)/final/final.v || failed=1;) \
 	exit $$failed
+
+# The launcher's reset registers under a core reset in mid-traffic with ahit_ready held low, on
+# the RTL. The bad input puts the queue's valid and last flags behind the entry gates.
+check-launcher-reset:
+	tests/run_launcher_reset.sh $(OWN)/launcher-reset rtl
+
+check-launcher-reset-bad:
+	rm -rf $(OWN)/launcher-reset-bad && mkdir -p $(OWN)/launcher-reset-bad && cp -r rtl $(OWN)/launcher-reset-bad/rtl
+	patch -s -d $(OWN)/launcher-reset-bad -p1 < tests/cases/launcher_queue_reset_gated.patch
+	@if tests/run_launcher_reset.sh $(OWN)/launcher-reset-bad $(OWN)/launcher-reset-bad/rtl; then \
+	  echo "The launcher reset bench passed the queue flags behind the entry gates"; exit 1; fi
+	@grep -q "ahit_valid is 1 after a reset edge in mid-traffic" $(OWN)/launcher-reset-bad/run.log \
+	  || { echo "The launcher reset bench failed, but not on ahit_valid in the reset"; exit 1; }
+	@echo "The launcher reset bench refused the queue flags behind the entry gates, as it must"
 
 # chit_valid without its reset, in the RTL and in the base top's netlist
 check-reset-bad:
