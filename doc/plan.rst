@@ -618,6 +618,18 @@ that all three wrappers use; the synthesized netlist is the same apart from inst
 else in ``rtl/`` changed, and the RTL is frozen again at the release 1.1 commit. The late change above is built as an ECO in ``eco/`` and signed off (SIGNOFF PASS for
 ``hau_top_narrow``, with its netlist proved equal to the base's and the pin comparison passing).
 
+A further change comes with release 1.2: the top's registers that held their value through a
+feedback multiplexer now load through clock gates. The reason is the power recovery record of
+release 1.1 (section "The rest, by cause"), which found about 2.8 mW in these registers of the
+top: the merger's entry keys, the coalescer's slice buffers, the slice link's block branches and
+the launcher. Each register group gets one ``hau_clock_gate``, enabled by the signal that selected
+its multiplexer and with ``scan_en`` as the test enable, so every register loads in exactly the
+cycles it did before. That gives 32 gates in the merger (the key and mergeable bit of each entry),
+eight in the coalescer (the head and tail of each slice buffer), four in the slice link and six in
+the launcher, 50 gates for 2,943 registers. Registers with a synchronous reset keep their enables
+in logic, because a reset behind a closed gate would not reach them (with ``ahit_ready`` held low,
+the launcher's queue would keep ``ahit_valid`` through the reset). The slice's files are unchanged.
+
 Release 1.1 is commit 5c202dd; release 1.0.1 was commit 76a3e4d and release 1.0 commit ba8f0e0.
 Release 1.1 gates every register file's clocks by their own enables, derives the hold margins
 above, places the top by wire and routability alone, and meets the power goals: 22.63 mW a slice
