@@ -1,6 +1,9 @@
 # Hold, setup and design rules of the routed database on extracted wires
 
 set routed_database 5_2_route.odb
+if { [info exists ::env(ROUTE_REPAIR_INPUT)] } {
+  set routed_database $::env(ROUTE_REPAIR_INPUT)
+}
 source $::env(FLOW_SCRIPTS)/load_routed.tcl
 
 proc worst_slack { delay corner } {

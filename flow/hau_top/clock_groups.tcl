@@ -136,8 +136,8 @@ proc report_clock_groups { out_file wires } {
   # Sinks of each group: below each root driver of the tree, or by unit and place on a tree built
   # without them, and the clock pins of the gates and the slices
   set sinks [dict create]
-  set roots {intake clk_intake_buffer channel clk_row_buffer gates clk_gates_buffer axi clk_axi_buffer \
-    east clk_top_buffer}
+  set roots {intake clk_intake_buffer channel clk_row_buffer link clk_link_buffer gates clk_gates_buffer \
+    axi clk_axi_buffer east clk_top_buffer}
   set rooted [expr { [$block findInst clk_intake_buffer] ne "NULL" }]
   foreach {group root_name} $roots {
     set root [$block findInst $root_name]
@@ -231,7 +231,11 @@ proc report_clock_groups { out_file wires } {
       set off -
       if { [dict exists $clock_plan targets $group] } {
         lassign [dict get $clock_plan targets $group $corner] offset tolerance
-        set target [format %.1f [expr { $reference + $offset }]]
+        set target [expr { $reference + $offset }]
+        if { $wires eq "placement" } {
+          set target [expr { $target - [dict get $clock_plan routed_reserve] }]
+        }
+        set target [format %.1f $target]
         set off [format %.1f [expr { $mean - $target }]]
         if { abs($mean - $target) > $tolerance && $wires ne "global" } {
           lappend failures [format "%s at %s: mean %.1f ps against %.1f +- %.1f ps" $group $scene $mean $target $tolerance]

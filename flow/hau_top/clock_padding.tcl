@@ -14,13 +14,13 @@ proc group_mean_arrival { pins scene } {
   return [expr { $sum / [llength $pins] }]
 }
 
-proc pad_clock_groups { } {
+proc pad_clock_groups { wires } {
   global clock_plan
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set added {}
   foreach {group root_name} {east clk_top_buffer intake clk_intake_buffer channel clk_row_buffer \
-      gates clk_gates_buffer axi clk_axi_buffer} {
+      link clk_link_buffer gates clk_gates_buffer axi clk_axi_buffer} {
     set root [$block findInst $root_name]
     if { $root eq "NULL" } {
       continue
@@ -35,31 +35,43 @@ proc pad_clock_groups { } {
       lappend sample [lindex $pins $index]
     }
     lassign [dict get $clock_plan targets $group ss] offset tolerance
-    set target [expr { [slice_register_mean slow] + [group_allowance slices ss placement] + $offset \
-      - [group_allowance $group ss placement] }]
+    set target [expr { [slice_register_mean slow] + [group_allowance slices ss $wires] + $offset \
+      - [group_allowance $group ss $wires] }]
+    if { $wires eq "placement" } {
+      set target [expr { $target - [dict get $clock_plan routed_reserve] }]
+    }
     set count 0
+    set index 0
     set step [dict get $clock_plan pad_step]
     while { 1 } {
       set mean [group_mean_arrival $sample slow]
       if { $mean >= $target - $step / 2 || $count >= [dict get $clock_plan pad_limit] } {
         break
       }
+      while { [$block findInst clk_${group}_delay_$index] ne "NULL" } {
+        incr index
+      }
+      set pad_name clk_${group}_delay_$index
       lassign [$root getLocation] x y
-      set pad [odb::dbInst_create $block $master clk_${group}_delay_$count]
-      $pad setLocation [expr { $x - ($count + 1) * [$master getWidth] }] $y
+      set pad [odb::dbInst_create $block $master $pad_name]
+      $pad setLocation [expr { $x - ($index + 1) * [$master getWidth] }] $y
       $pad setPlacementStatus PLACED
       set feed [[$root findITerm A] getNet]
       $root setDoNotTouch 0
       [$root findITerm A] disconnect
       [$pad findITerm A] connect $feed
-      set padded [odb::dbNet_create $block clk_${group}_delay_${count}_out]
+      set padded [odb::dbNet_create $block ${pad_name}_out]
       $padded setSigType CLOCK
       [$pad findITerm Y] connect $padded
       [$root findITerm A] connect $padded
       $root setDoNotTouch 1
       lappend added $pad
       incr count
-      estimate_parasitics -placement
+      if { $wires eq "placement" } {
+        estimate_parasitics -placement
+      } else {
+        extract_parasitics -for_timing {*}$::extraction
+      }
     }
 
     puts [format "Clock group %s: %d registers, %d buffers of padding, mean %.1f ps at SS against %.1f ps" \

@@ -9,11 +9,13 @@ set ::clock_plan [dict create \
   skew_bar 60.0 \
   pad_step 18.0 \
   pad_limit 10 \
+  routed_reserve 10.0 \
   slice_tree_offset {ss 13.5 ff 11.0} \
   targets [dict create \
     east {ss {-4 15} ff {-4 15}} \
     channel {ss {-4 15} ff {-4 15}} \
     gates {ss {-4 15} ff {-4 15}} \
+    link {ss {-4 15} ff {-4 15}} \
     axi {ss {-4 15} ff {-4 15}} \
     intake {ss {-24 12} ff {-16 12}} \
     skids {ss {-24 12} ff {-16 12}}] \
@@ -23,6 +25,7 @@ set ::clock_plan [dict create \
     east {ss 24.1 ff 23.6} \
     channel {ss 34.2 ff 29.0} \
     gates {ss 24.1 ff 23.6} \
+    link {ss 34.2 ff 29.0} \
     axi {ss 21.6 ff 22.7} \
     intake {ss 17.3 ff 15.6} \
     skids {ss 16.8 ff 15.2}]]

@@ -142,18 +142,18 @@ foreach iterm $slice_pins {
 proc sink_group { inst lower_top upper_bottom east_left column_middle } {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if { [string match ICG* $master] } {
-    if { [string match *u_clock_divider* $name] } {
-      return axi
-    }
-    if { ![string match *u_clock_gates* $name] } {
-      return gates
-    }
-    return east
-  }
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { [string match ICG* $master] && ![string match *u_clock_gates* $name] } {
+    if { [string match *u_clock_divider* $name] } {
+      return axi
+    }
+    if { $x < $east_left && $y > $lower_top && $y < $upper_bottom } {
+      return link
+    }
+    return gates
+  }
   if { [string match u_intake.* $name] && $x < $column_middle } {
     return intake
   }
@@ -203,11 +203,12 @@ proc repeated_feed { block master name net x0 y0 x1 y1 } {
 set feeds [dict create \
   intake clk_centre_buffer \
   channel clk_centre_buffer \
+  link clk_centre_buffer \
   gates clk_channel_buffer \
   axi clk_channel_buffer \
   east clk_channel_buffer]
-set root_names [dict create intake clk_intake_buffer channel clk_row_buffer gates clk_gates_buffer \
-  axi clk_axi_buffer east clk_top_buffer]
+set root_names [dict create intake clk_intake_buffer channel clk_row_buffer link clk_link_buffer \
+  gates clk_gates_buffer axi clk_axi_buffer east clk_top_buffer]
 set leaf_nets {}
 dict for {group iterms} $group_sinks {
   set x_sum 0
@@ -219,7 +220,7 @@ dict for {group iterms} $group_sinks {
   }
   set x [expr { $x_sum / [llength $iterms] }]
   set y [expr { $y_sum / [llength $iterms] }]
-  if { $group in {intake channel} } {
+  if { $group in {intake channel link} } {
     set y [expr { $channel_middle - $row_height / 2 }]
   }
   set name [dict get $root_names $group]
@@ -245,24 +246,59 @@ dict for {group iterms} $group_sinks {
     [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
 
-# Gated clocks get trees of their own, which the leaf list must name. A register file's clock
-# gate drives its one macro pin directly, sized for it in the floorplan hook, and its net gets no
-# tree: the tree builder balances the gate's clock pin by the delay behind it.
+# Each register gate drives its registers through leaf drivers of its own, one for every 24
+# registers or fewer, at the middle of their cluster, and is sized to drive them. The tree builder
+# grew three levels below a gate, 150 ps at SS behind its clock pin, which no branch of the top's
+# tree could be early enough to make up for; one level takes about 70 ps.
+set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gate_index 0
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    set gated [[$inst findITerm GCLK] getNet]
-    if { $gated eq "NULL" } {
-      continue
+  set name [$inst getName]
+  if { ![string match ICG* [[$inst getMaster] getName]] || [string match *u_clock_gates* $name] \
+      || [string match *u_clock_divider* $name] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set registers [lsort -command { apply { { a b } {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    expr { $ax == $bx ? $ay - $by : $ax - $bx }
+  } } } [lsearch -all -inline -not [$gated getITerms] [$inst findITerm GCLK]]]
+  set clusters [expr { int(ceil([llength $registers] / 24.0)) }]
+  set size [expr { int(ceil([llength $registers] / double($clusters))) }]
+  $inst swapMaster $gate_master
+  for { set cluster 0 } { $cluster < $clusters } { incr cluster } {
+    set members [lrange $registers [expr { $cluster * $size }] [expr { ($cluster + 1) * $size - 1 }]]
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      set x_sum [expr { $x_sum + $x }]
+      set y_sum [expr { $y_sum + $y }]
     }
-    set drives_macro 0
-    foreach iterm [$gated getITerms] {
-      if { [[[$iterm getInst] getMaster] isBlock] } {
-        set drives_macro 1
-      }
+    set leaf [place_cell $block $leaf_master clk_gate${gate_index}_leaf${cluster} \
+      [expr { $x_sum / [llength $members] }] [expr { $y_sum / [llength $members] }]]
+    [$leaf findITerm A] connect $gated
+    set leaf_net [odb::dbNet_create $block clk_gate${gate_index}_leaf${cluster}_out]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $leaf_net
     }
-    if { !$drives_macro } {
-      lappend leaf_nets [$gated getName]
-    }
+    lappend trunk_cells $leaf
+  }
+  incr gate_index
+}
+puts "Register gates with leaf drivers of their own: $gate_index"
+
+# The divider's gated clock gets a tree of its own, which the leaf list must name. A register
+# file's clock gate drives its one macro pin directly, sized for it in the floorplan hook, and its
+# net gets no tree: the tree builder balances the gate's clock pin by the delay behind it.
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [string match *u_clock_divider* [$inst getName]] } {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
@@ -283,4 +319,5 @@ foreach inst $trunk_cells {
 set_dont_touch [lmap inst $trunk_cells { get_cells [$inst getName] }]
 puts "Clock trunk: [llength $trunk_cells] buffers, leaf nets $leaf_nets"
 
-set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -sink_clustering_enable -repair_clock_nets]
+set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -sink_clustering_enable -repair_clock_nets -sink_clustering_size 32 \
+  -sink_clustering_max_diameter 100 -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}]

@@ -5,7 +5,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_padding.tcl]
-set padding [pad_clock_groups]
+set padding [pad_clock_groups placement]
 if { [llength $padding] } {
   global_connect
   detailed_placement
