@@ -245,7 +245,18 @@ cts-top: place-top
 route-top: cts-top
 	$(call top_hooks,5_1_grt,$(TOP_RESULTS)/5_1_grt.odb)
 	$(top_route) $(TOP_RESULTS)/5_2_route.odb
-	$(call routed_stage,hau_top,$(top_route),$(TOP_RESULTS),route_repair,5_2_route.odb,5_2_repair.odb)
+	@cat flow/hau_top/clock_eco.tcl flow/hau_top/clock_padding.tcl flow/hau_top/clock_groups.tcl flow/hau_top/clock_plan.tcl \
+	  flow/load_routed.tcl | sha256sum > $(BUILD)/hau_top/stamps/clock_eco.new; \
+	if ! cmp -s $(BUILD)/hau_top/stamps/clock_eco.new $(BUILD)/hau_top/stamps/clock_eco; then \
+	  rm -f $(TOP_RESULTS)/5_2_clock.odb; mv $(BUILD)/hau_top/stamps/clock_eco.new $(BUILD)/hau_top/stamps/clock_eco; \
+	else rm $(BUILD)/hau_top/stamps/clock_eco.new; fi
+	@if [ ! -f $(TOP_RESULTS)/5_2_clock.odb -o $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_2_clock.odb ]; then \
+	  rm -f $(TOP_RESULTS)/5_2_clock.odb; \
+	  $(top_route) run RUN_SCRIPT=$(abspath flow/hau_top/clock_eco.tcl) RUN_LOG_NAME_STEM=clock_eco > /dev/null \
+	    && test -f $(TOP_RESULTS)/5_2_clock.odb || { echo "The clock ECO of the routed hau_top failed"; exit 1; }; \
+	  grep -h -E "^Clock group|^Nets routed" $(BUILD)/hau_top/logs/clock_eco.log; \
+	fi
+	$(call routed_stage,hau_top,$(top_route) ROUTE_REPAIR_INPUT=5_2_clock.odb,$(TOP_RESULTS),route_repair,5_2_clock.odb,5_2_repair.odb)
 	$(call routed_stage,hau_top,$(top_route),$(TOP_RESULTS),limits_eco,5_2_repair.odb,5_3_fillcell.odb)
 	$(top_route) $(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc)
 
