@@ -419,26 +419,28 @@ Clock tree
 ``clk`` enters at the southwest corner. A trunk of ``BUFx12f`` buffers on M6 and M7, at twice the
 stock width and spacing, runs along the south strip and up the column channel to the centre of the
 slice group. There one buffer feeds a driver beside each slice's clock pin, and the trunk goes on
-east along the row channel to a channel buffer at 228 um. Every group of the top's sinks has a root
-driver of its own at the middle of its sinks, fed from the trunk point nearest to it through
-repeaters at most 45 um apart, and the tree builder grows a tree below each root and below each
-gate that drives registers. The slices' own trees are fixed once they are routed, so their
-registers are the reference, and the top's groups are brought to them.
+east along the row channel through a middle buffer to a channel buffer at 228 um. Every group of the
+top's sinks has a root driver of its own at the middle of its sinks, fed from the trunk point
+nearest to it through repeaters at most 45 um apart, and the tree builder grows a tree below each
+root. The slices' own trees are fixed once they are routed, so their registers are the reference,
+and the top's groups are brought to them.
 
 ===============  ==============================================  =====  ================  ===========
 Group            Sinks and place                                 Count  Fed from          Root
 ===============  ==============================================  =====  ================  ===========
-intake           candidate skids at the west pins, and the       419    centre            ``clk_intake_buffer``
+intake           candidate skids at the west pins, and the       417    centre            ``clk_intake_buffer``
                  intake's registers west of the column channel
                  that they load (the bus and port registers)
-channel          the rest of the row channel: the slice link's   1,337  centre            ``clk_row_buffer``
-                 fork and branches, the result arbiter, and the
-                 intake's control registers placed further east
-east             the east region: merger, coalescer, launcher,   4,862  channel buffer    ``clk_top_buffer``
+channel          the rest of the row channel: the slice link's   639    centre            ``clk_row_buffer``
+                 fork, the result arbiter, and the intake's
+                 control registers placed further east
+link             the slice link's four block gates and the       532    centre            ``clk_link_buffer``
+                 branch registers behind them
+east             the east region: merger, coalescer, launcher,   2,619  channel buffer    ``clk_top_buffer``
                  registers and reset pipelines, and the gates
                  of the four register files
-gates            the register gates of the merger, coalescer,    -      channel buffer    ``clk_gates_buffer``
-                 launcher and slice link, and the registers
+gates            the 46 register gates of the merger,            2,411  channel buffer    ``clk_gates_buffer``
+                 coalescer and launcher, and the registers
                  behind them
 axi              the AXI divider's gate and the 102 registers    102    channel buffer    ``clk_axi_buffer``
                  behind it
@@ -446,9 +448,15 @@ slices           the four slice clock pins                       4      centre, 
                                                                         one buffer
 ===============  ==============================================  =====  ================  ===========
 
-The counts are those of the unchanged netlist. A register-file gate drives its one macro pin
-directly, sized to ``ICGx8DC_ASAP7_75t_L`` and placed beside the pin (see Memories), and the tree
-builder taps its clock pin earlier by the gate's delay.
+A register-file gate drives its one macro pin directly, sized to ``ICGx8DC_ASAP7_75t_L`` and
+placed beside the pin (see Memories), and the tree builder taps its clock pin earlier by the
+gate's delay. A register gate of the merger, coalescer, launcher or slice link is sized to
+``ICGx4_ASAP7_75t_L`` and drives its registers through ``BUFx16f`` leaf drivers of its own, one for
+every 24 registers or fewer at the middle of their cluster. Left to the tree builder, each gate's
+registers got three levels of tree, 150 ps at SS behind the gate's clock pin, and the gated
+registers landed 100 to 250 ps behind the rest; with one level they sit about 70 ps behind the
+gate, and the two gate groups are fed early enough to make that up. The tree builder does not
+balance a gated branch against the rest of a net's tree, so the gates are groups of their own.
 
 Targets
 ~~~~~~~
@@ -465,6 +473,7 @@ Group      SS target        FF target        Tolerance on the group's mean, SS /
 =========  ===============  ===============  =============================================
 east       -4 ps            -4 ps            15 / 15 ps
 channel    -4 ps            -4 ps            15 / 15 ps
+link       -4 ps            -4 ps            15 / 15 ps
 gates      -4 ps            -4 ps            15 / 15 ps
 axi        -4 ps            -4 ps            15 / 15 ps
 intake     -24 ps           -16 ps           12 / 12 ps
@@ -488,6 +497,14 @@ east +24.1, channel +34.2, axi +21.6 and intake +17.3 ps at SS. On the next layo
 with their allowances then foretold every group's routed mean within 3.2 ps. Before the repeaters,
 the 100 um unbuffered feeds moved by 15 to 40 ps between estimate and extraction, and from one
 layout to the next.
+
+Routing still moves a group's mean by up to 15 ps either way from what the estimates with their
+allowances foretell, most in the row channel, whose trees share the tracks with the candidate
+buses. So the tree is padded 10 ps short of each target, and a clock ECO on the detailed-routed
+database (``flow/hau_top/clock_eco.tcl``) pads each group again on extracted wires, with the buffers
+that it still lacks beside the ones it has, and routes the few nets that this changes before the
+routed repair. On the gated top it added one buffer each to the intake, channel and link groups and
+routed six nets.
 
 After the tree's repair the flow prints each group's arrival range at both corners on the
 estimates with their allowances (``4_cts_clock_groups.txt``), and stops before routing when a group
@@ -589,6 +606,17 @@ top      +11.3 ps            +11.2 ps            0.1 ps   3 ps    10 ps
 The margin is the gap rounded up to 1 ps, plus 2 ps for what another layout may move between the
 two extractions. The margins before routing no longer need to foresee the detailed route, because
 the routed repair mends what it takes.
+
+At the top, hold is repaired after the tree on placement estimates and after detailed routing on
+extracted wires, and not at the global route. The global route's estimates price the upper nets of
+the top's trees high (``clk_top_buffer_out`` at 33.7 fF against 19.6 fF extracted in release 1.1),
+so they put the capture clock a median 61.5 ps late and the data only 22.3 ps. On release 1.1's
+top, 537 endpoints missed the hold margin on those estimates and 206 on extracted wires, and the
+global route's repair placed 4,067 of the 5,621 hold buffers, 1,686 of them at the result arbiter,
+which extracted wires find clean without them (the hold buffer record of release 1.1). Where launch
+and capture both hang on the top's own tree (merger, coalescer, register files, slice link and AXI)
+the two agree within 6 ps, and the tree's estimates and the extraction agree within the groups'
+allowances. The global route now repairs setup and design rules only.
 
 Power
 =====

@@ -247,12 +247,14 @@ dict for {group iterms} $group_sinks {
 }
 
 # Each register gate drives its registers through leaf drivers of its own, one for every 24
-# registers or fewer, at the middle of their cluster, and is sized to drive them. The tree builder
+# registers or fewer, at the middle of their cluster, and is sized to drive them. The leaf drivers
+# stay movable, since the narrow outline's new edge cells may land on those at the launcher. The tree builder
 # grew three levels below a gate, 150 ps at SS behind its clock pin, which no branch of the top's
 # tree could be early enough to make up for; one level takes about 70 ps.
 set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set gate_index 0
+set leaf_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![string match ICG* [[$inst getMaster] getName]] || [string match *u_clock_gates* $name] \
@@ -287,7 +289,7 @@ foreach inst [$block getInsts] {
       $iterm disconnect
       $iterm connect $leaf_net
     }
-    lappend trunk_cells $leaf
+    lappend leaf_cells $leaf
   }
   incr gate_index
 }
@@ -316,7 +318,7 @@ detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst $trunk_cells { get_cells [$inst getName] }]
+set_dont_touch [lmap inst [concat $trunk_cells $leaf_cells] { get_cells [$inst getName] }]
 puts "Clock trunk: [llength $trunk_cells] buffers, leaf nets $leaf_nets"
 
 set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -sink_clustering_enable -repair_clock_nets -sink_clustering_size 32 \
