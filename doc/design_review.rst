@@ -198,3 +198,70 @@ shows it closed. The status column names the run.
      - A missed goal is released from a run without ``--release``, and the README says so.
      - the release procedure in the README
      - not needed: both goals were met, and release 1.1 ran under ``--release`` with nothing open
+
+Clock tree review
+=================
+
+The plan of release 1.2, which rebuilds the top's clock distribution by sink groups and gates the
+top's feedback-enable registers, was read against the requirements, the project and the flow before
+the work began. Findings C1 to C4 come from that reading. C1 and C2 were serious. The status column
+names the run that closes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Gating the launcher's reset registers. Queue entry 0's gate opens only on a push or a pop, so
+       with ``rst_n`` low in mid-traffic and ``ahit_ready`` held low, ``arrive_valid`` clears while
+       ``ahit_valid`` and ``queue_last`` stay at 1 through the reset. A stale beat would leave once
+       ready rises and could release a freshly reset bin. ``launch_pointer``'s gate opens only on a
+       load, so it would stay unknown after reset.
+     - serious
+     - Registers with a synchronous reset keep their enables in logic (``active``,
+       ``launch_pointer``, ``arrive_valid``, ``queue_valid``, ``queue_last``); only the launcher's
+       data registers go behind gates.
+     - the testbench's mid-traffic reset runs; ``make check-reset`` on the RTL and both routed
+       netlists; ``make check-launcher-reset`` (a reset with ``ahit_ready`` held low, and its bad
+       input with the flags behind the entry gates)
+     - closed: see the release 1.2 record
+   * - C2
+     - The skids and the intake on separate trunk feeds. The skids sit nearest the root buffer and
+       the channel's logic nearest the centre buffer, so their clock paths share only the root. At
+       FF about 250 ps of unshared clock costs about 25 ps of derate on every skid to intake hold
+       check, back to back with about 40 ps of clock-to-output against 8 + 3 + 25 ps. Padding that
+       matches at SS lands about 20 ps early at FF, since a ``BUFx4`` scales by 0.54 from SS to FF
+       and the trunk by about 0.61.
+     - serious
+     - The skids and the intake registers that they load form one group with one root, split only
+       at the leaf level. Each boundary's lead is the uncertainty, the margin and the derate on the
+       unshared clock (the plan's hold leads). The padding's drift sets both corners' targets.
+     - the plan's clock tree section; the flow's group report after the clock tree and
+       ``make clock-groups``; hold buffers by stage and endpoint group in the release record
+     - closed: see the release 1.2 record
+   * - C3
+     - The port-hold reference. The flow and the top's sign-off time the inputs from the mean of
+       the top's own registers, while ``make check-flat`` uses the mean of all registers, which
+       the slices set. With 45% of the top's registers newly gated, where their subtrees land moves
+       the top's mean, and skids that look clean in the flat check miss hold in the flow.
+     - minor
+     - The skids' lead is stated against both means at SS and FF and printed in the group report,
+       taken again with the gates in, and the flow repairs the inputs' hold from the earlier mean.
+     - the flow's group report; the release 1.2 record
+     - closed: see the release 1.2 record
+   * - C4
+     - Two targets with no check that fails. ``signoff/flat_timing.tcl`` prints no port skew, and
+       its skew bar is 100 ps, so 81 ps passes a 60 ps target.
+     - minor
+     - Port skew is read from the sign-off's report at each corner on both outlines. The flow's
+       group report after the clock tree stops above 60 ps, and ``make clock-groups`` fails above
+       it on the routed wires. The flat check's bar stays at the requirement's 100 ps.
+     - the flow's group report; ``make clock-groups`` and ``make clock-groups-bad``; the sign-off's
+       port skew in the release record
+     - closed: see the release 1.2 record

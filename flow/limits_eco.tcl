@@ -97,43 +97,8 @@ puts "Drivers made larger: $resized; pins left over a limit: [llength [violation
 # Legal places, and new routes for the nets of every cell that changed or moved
 detailed_placement
 check_placement -verbose
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $places $name]
-       && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-puts "Nets routed again: [dict size $nets]"
-if { [dict size $nets] > 0 } {
-  if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
-    source $::env(FASTROUTE_TCL)
-  } else {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      $::env(ROUTING_LAYER_ADJUSTMENT)
-  }
-  global_route -start_incremental
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/limits_eco_congestion.rpt
-  set seed {}
-  if { [env_var_exists_and_non_empty OR_SEED] } {
-    set seed [list -or_seed $::env(OR_SEED)]
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/limits_eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$seed
-}
+source $::env(FLOW_SCRIPTS)/reroute_changed.tcl
+reroute_changed $places $::env(REPORTS_DIR)/limits_eco
 
 extract_parasitics -for_timing {*}$extraction
 report_worst_slack -max -digits 1

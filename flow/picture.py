@@ -97,11 +97,13 @@ def at_least(box, size):
     return db.DBox(box.center().x - half_width, box.center().y - half_height, box.center().x + half_width, box.center().y + half_height)
 
 
-# Cells by kind: the clock trunk is the clock port's net and the clk_* buffers after it
+# Cells by kind: the clock trunk is the clock port's net and the clk_*_buffer and clk_*_delay_N
+# cells after it, whose nets are named after them; the register gates' leaf drivers are tree cells
 physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 register = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL)")
-trunk_cell = re.compile(r"^clk_")
-tree_cell = re.compile(r"^(clkbuf_|clkload)")
+trunk_cell = re.compile(r"^clk_\w+_(buffer|delay_\d+)$")
+trunk_net = re.compile(r"^clk(_\w+_(buffer|delay_\d+)_out|_u_slice\d)?$")
+tree_cell = re.compile(r"^(clkbuf_|clkload|clk_gate\d+_leaf)")
 block_boxes = []
 register_file_boxes = []
 trunk_buffers = []
@@ -178,7 +180,7 @@ for layer in source.layer_indexes():
         net = shape.property("net")
         if net is None:
             continue
-        if net == "clk" or net.startswith("clk_"):
+        if trunk_net.match(net):
             draw("trunk", stroke(shape.dbbox(), text_height * 0.2))
         elif draw_supply and net in ("VDD", "VSS") and min(shape.dbbox().width(), shape.dbbox().height()) >= 0.1:
             draw("supply", shape.dbbox())
@@ -196,7 +198,7 @@ legend = [
     ("logic", "logic cells"),
     ("register", "registers"),
     ("tree cell", "clock tree cells and gates"),
-    ("trunk", "clock trunk (clk, clk_* nets and buffers)"),
+    ("trunk", "clock trunk (clk, clk_*_buffer and pad nets and cells)"),
     ("block", "hardened blocks"),
     ("supply", "supply stripes"),
     ("register file", "register files (fakeregfile)"),

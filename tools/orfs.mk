@@ -130,7 +130,7 @@ cts-slice: place-slice
 # database the second one writes. A stage runs again when its script changes or its input is newer.
 define routed_stage
 	@mkdir -p $(BUILD)/$(1)/stamps
-	@cat flow/$(4).tcl flow/transition_margin.tcl flow/load_routed.tcl $(wildcard flow/$(1)/routed_inputs.tcl flow/$(1)/clock_groups.tcl \
+	@cat flow/$(4).tcl flow/transition_margin.tcl flow/load_routed.tcl flow/reroute_changed.tcl $(wildcard flow/$(1)/routed_inputs.tcl flow/$(1)/clock_groups.tcl \
 	  flow/$(1)/clock_plan.tcl) | sha256sum > $(BUILD)/$(1)/stamps/$(4).new; \
 	if ! cmp -s $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); then \
 	  rm -f $(3)/$(6); mv $(BUILD)/$(1)/stamps/$(4).new $(BUILD)/$(1)/stamps/$(4); \
@@ -246,7 +246,7 @@ route-top: cts-top
 	$(call top_hooks,5_1_grt,$(TOP_RESULTS)/5_1_grt.odb)
 	$(top_route) $(TOP_RESULTS)/5_2_route.odb
 	@cat flow/hau_top/clock_eco.tcl flow/hau_top/clock_padding.tcl flow/hau_top/clock_groups.tcl flow/hau_top/clock_plan.tcl \
-	  flow/load_routed.tcl | sha256sum > $(BUILD)/hau_top/stamps/clock_eco.new; \
+	  flow/load_routed.tcl flow/reroute_changed.tcl | sha256sum > $(BUILD)/hau_top/stamps/clock_eco.new; \
 	if ! cmp -s $(BUILD)/hau_top/stamps/clock_eco.new $(BUILD)/hau_top/stamps/clock_eco; then \
 	  rm -f $(TOP_RESULTS)/5_2_clock.odb; mv $(BUILD)/hau_top/stamps/clock_eco.new $(BUILD)/hau_top/stamps/clock_eco; \
 	else rm $(BUILD)/hau_top/stamps/clock_eco.new; fi
@@ -549,7 +549,8 @@ $(eval $(call narrow_step,repair,5_2_repair.odb,$(NARROW_RESULTS)/5_2_route.odb 
 
 # Transition limits that the repair left, by the base's own ECO, then the fillers
 $(NARROW)/stamps/limits_eco: FORCE $(NARROW_RESULTS)/5_2_repair.odb
-	$(call content_stamp,flow/limits_eco.tcl flow/transition_margin.tcl flow/load_routed.tcl eco/settings.mk $(NARROW_RESULTS)/5_2_repair.odb,true)
+	$(call content_stamp,flow/limits_eco.tcl flow/reroute_changed.tcl flow/transition_margin.tcl flow/load_routed.tcl eco/settings.mk \
+	  $(NARROW_RESULTS)/5_2_repair.odb,true)
 
 $(NARROW_RESULTS)/5_route.odb: $(NARROW)/stamps/limits_eco
 	$(orfs_narrow) run RUN_SCRIPT=$(abspath flow/limits_eco.tcl) RUN_LOG_NAME_STEM=eco_limits EAST_STRIP_UM=$(NARROW_STRIP_UM)

@@ -22,31 +22,8 @@ if { [llength $added] } {
   foreach inst $added {
     $inst setPlacementStatus FIRM
   }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $places $name]
-         && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  puts "Nets routed again: [dict size $nets]"
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/clock_eco_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/clock_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  source $::env(FLOW_SCRIPTS)/reroute_changed.tcl
+  reroute_changed $places $::env(REPORTS_DIR)/clock_eco
   extract_parasitics -for_timing {*}$extraction
 }
 report_clock_groups $::env(REPORTS_DIR)/5_2_clock_groups.txt extracted

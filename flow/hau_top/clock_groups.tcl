@@ -273,3 +273,16 @@ proc report_clock_groups { out_file wires } {
   close $out
   return $failures
 }
+
+# Hold of the core clock's inputs from the earlier of the two means at the fast corner: the top's
+# own registers' mean, from which its sign-off times them, and all registers' mean, which the
+# slices set and from which flat timing times them. The group report goes to out_file.
+proc time_inputs_from_earlier_mean { out_file wires } {
+  report_clock_groups $out_file $wires
+  lassign $::clock_group_means(fast) own_mean all_mean
+  set input_lead [expr { max(0.0, $own_mean - $all_mean) }]
+  set core_inputs [get_ports -filter "direction == input" {cand* opreq_* opret_* ahit_* chit_* axi_phase rst_n scan_in*}]
+  set_input_delay {*}[at_mean_arrival clk_core] -min [format %.1f [expr { -$input_lead }]] $core_inputs
+  puts [format "Core inputs' hold timed %.1f ps early: top's mean %.1f ps, all registers' %.1f ps at FF" \
+    $input_lead $own_mean $all_mean]
+}

@@ -73,6 +73,18 @@ proc place_cell { block master name x y } {
   return $inst
 }
 
+# Middle of a list of pins, in database units
+proc centroid { iterms } {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set x_sum [expr { $x_sum + $x }]
+    set y_sum [expr { $y_sum + $y }]
+  }
+  return [list [expr { $x_sum / [llength $iterms] }] [expr { $y_sum / [llength $iterms] }]]
+}
+
 # Sinks of the clock port before the trunk takes them
 set slice_pins {}
 set top_sinks {}
@@ -211,15 +223,7 @@ set root_names [dict create intake clk_intake_buffer channel clk_row_buffer link
   gates clk_gates_buffer axi clk_axi_buffer east clk_top_buffer]
 set leaf_nets {}
 dict for {group iterms} $group_sinks {
-  set x_sum 0
-  set y_sum 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set x_sum [expr { $x_sum + $x }]
-    set y_sum [expr { $y_sum + $y }]
-  }
-  set x [expr { $x_sum / [llength $iterms] }]
-  set y [expr { $y_sum / [llength $iterms] }]
+  lassign [centroid $iterms] x y
   if { $group in {intake channel link} } {
     set y [expr { $channel_middle - $row_height / 2 }]
   }
@@ -272,15 +276,8 @@ foreach inst [$block getInsts] {
   $inst swapMaster $gate_master
   for { set cluster 0 } { $cluster < $clusters } { incr cluster } {
     set members [lrange $registers [expr { $cluster * $size }] [expr { ($cluster + 1) * $size - 1 }]]
-    set x_sum 0
-    set y_sum 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found x y
-      set x_sum [expr { $x_sum + $x }]
-      set y_sum [expr { $y_sum + $y }]
-    }
-    set leaf [place_cell $block $leaf_master clk_gate${gate_index}_leaf${cluster} \
-      [expr { $x_sum / [llength $members] }] [expr { $y_sum / [llength $members] }]]
+    lassign [centroid $members] x y
+    set leaf [place_cell $block $leaf_master clk_gate${gate_index}_leaf${cluster} $x $y]
     [$leaf findITerm A] connect $gated
     set leaf_net [odb::dbNet_create $block clk_gate${gate_index}_leaf${cluster}_out]
     $leaf_net setSigType CLOCK

@@ -46,13 +46,7 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $register_inputs
 # timing from the mean of all registers, which the slices set. Hold of the core clock's inputs is
 # repaired from the earlier of the two at the fast corner.
 source [file join [file dirname [info script]] clock_groups.tcl]
-report_clock_groups $::env(REPORTS_DIR)/4_cts_clock_groups_padded.txt placement
-lassign $::clock_group_means(fast) own_mean all_mean
-set input_lead [expr { max(0.0, $own_mean - $all_mean) }]
-set core_inputs [get_ports -filter "direction == input" {cand* opreq_* opret_* ahit_* chit_* axi_phase rst_n scan_in*}]
-set_input_delay {*}[at_mean_arrival clk_core] -min [format %.1f [expr { -$input_lead }]] $core_inputs
-puts [format "Core inputs' hold timed %.1f ps early: top's mean %.1f ps, all registers' %.1f ps at FF" \
-  $input_lead $own_mean $all_mean]
+time_inputs_from_earlier_mean $::env(REPORTS_DIR)/4_cts_clock_groups_padded.txt placement
 
 # Latency of the trunk's branches before repair
 proc report_branches { } {
