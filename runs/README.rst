@@ -30,3 +30,5 @@ Records
 - `Power recovery: register-file clock gates, hold margins, top placement <2026-12-25-power-recovery.rst>`_
 - `DRC beyond the sample: two further draws at each level <2026-12-25-drc-seeds.rst>`_
 - `Release 1.1: make signoff from a clean checkout <2026-12-25-release-1.1.rst>`_
+- `Hold buffers of release 1.1 by stage and endpoint group, and the top's cell area <2026-12-25-hold-buffers-and-area.rst>`_
+- `Top clock tree by sink groups, and its gates <2026-12-25-clock-tree.rst>`_

@@ -27,12 +27,19 @@ rules-10,hau_top_narrow,"ef0cf10, ECO on rules-10 with the base's grid kept",GDS
 release-1.0.1,hau_slice,"76a3e4d, make signoff from a clean checkout, layout equal to rules-10",GDS and release sign-off,+46.2 (sign-off),0,+16.3 (sign-off),0,0,"29,675","6,830"
 release-1.0.1,hau_top,"76a3e4d, make signoff from a clean checkout, layout equal to rules-10",GDS and release sign-off,+53.3 (sign-off),0,+11.2 (sign-off),0,0,"31,497","6,161"
 release-1.0.1,hau_top_narrow,"76a3e4d, make signoff from a clean checkout, layout equal to rules-10",GDS and release sign-off,+53.2 (sign-off),0,+11.2 (sign-off),0,0,"31,497","6,165"
-gates-1,hau_top,"da2e5a5, register-file clock gates, hold margin 3 ps, timing-driven placement",global route (failed),-,-,-,"5,351",-,"31,434 (synthesis)",-
 gates-d3,hau_top,"release 1.0.1's top netlist and slice views with da2e5a5's scripts",global route,-,-,-,15,-,"31,505 (synthesis)",-
 gates-e,hau_top,"8e512de, placement by wire and routability alone",GDS,+69.9 (flow),0,+11.4 (flow),11,0,"31,434 (synthesis)",-
-gates-2,hau_slice,"5c202dd, gates in one module and beside their pins",GDS and sign-off,+33.9 (sign-off),0,+5.7 (sign-off),0,0,"29,727","6,616"
-gates-2,hau_top,"5c202dd, on gates-2's slice",GDS and partial sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,426","6,108"
-gates-2,hau_top_narrow,"5c202dd, ECO on gates-2's base",GDS and partial sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,426","6,108"
 release-1.1,hau_slice,"5c202dd, make signoff from a clean checkout, layout equal to gates-2",GDS and release sign-off,+33.9 (sign-off),0,+5.7 (sign-off),0,0,"29,727","6,616"
 release-1.1,hau_top,"5c202dd, make signoff from a clean checkout, layout equal to gates-2",GDS and release sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,426","6,108"
 release-1.1,hau_top_narrow,"5c202dd, make signoff from a clean checkout, layout equal to gates-2",GDS and release sign-off,+49.4 (sign-off),0,+11.1 (sign-off),0,0,"31,426","6,108"
+tree-1,hau_top,"5c202dd's RTL, four clock groups padded on estimates",GDS,-,-,-,-,-,-,-
+tree-2,hau_top,"5c202dd's RTL, allowances, global route repairs setup only",GDS and flat timing,+29.6 (flat),0,+6.3 (flat FF),-,-,-,-
+tree-3,hau_top,"5c202dd's RTL, trunk at twice width and spacing, one slice buffer",GDS and flat timing,-,-,-1.7 (flat FF),-,-,-,-
+tree-4,hau_top,"5c202dd's RTL, inputs' hold from the earlier mean on estimates",GDS and flat timing,-,-,-0.5 (flat FF),-,-,-,-
+tree-5,hau_top,"5c202dd's RTL, earlier mean on extracted wires, roots sized",GDS and flat timing,-,-,+6.3 (flat FF),-,-,-,-
+tree-6,hau_top,"5c202dd's RTL, compact intake group",GDS and flat timing,-,-,+6.3 (flat FF),-,-,-,-
+tree-7,hau_top,"5c202dd's RTL, repeated feeds",GDS and flat timing,-,-,+6.3 (flat FF),-,-,-,"5,719"
+gates-1,hau_top,"gated RTL, the tree builder's trees below the gates",clock tree (stopped),-,-,-,-,-,-,-
+gates-2,hau_top,"gated RTL, leaf drivers per gate",GDS and flat timing,+45.9 (flat),0,+6.0 (flat FF),-,-,-,-
+gates-3,hau_top,"gated RTL, clock ECO on extracted wires",GDS and partial sign-off,+78.4 (sign-off),0,+3.5 (sign-off),-,-,-,"5,475"
+gates-3,hau_top_narrow,"gated RTL, ECO on gates-3's base",GDS and flat timing,+62.1 (flat),0,+5.8 (flat FF),-,-,-,"5,475"
