@@ -33,14 +33,14 @@ module hau_coalescer
   } bin_state_t;
 
   // Slice buffers, two entries each so that a slice can send every cycle
-  logic [3:0]  head_valid;
-  logic [7:0]  head_shader [4];
-  logic [87:0] head_data [4];
-  logic [3:0]  tail_valid;
-  logic [7:0]  tail_shader [4];
-  logic [87:0] tail_data [4];
-  logic [3:0]  capture;
-  logic [3:0]  take;
+  logic [3:0]       head_valid;
+  logic [3:0][7:0]  head_shader;
+  logic [3:0][87:0] head_data;
+  logic [3:0]       tail_valid;
+  logic [3:0][7:0]  tail_shader;
+  logic [3:0][87:0] tail_data;
+  logic [3:0]       capture;
+  logic [3:0]       take;
 
   assign capture = slice_valid & slice_ready;
 

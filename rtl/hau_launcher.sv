@@ -153,15 +153,15 @@ module hau_launcher
   end
 
   // Output queue, entry 0 is the port register
-  logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [87:0]            queue_data [QUEUE_DEPTH];
-  logic                   queue_last [QUEUE_DEPTH];
-  logic [7:0]             queue_shader [QUEUE_DEPTH];
-  logic [2:0]             queue_bin [QUEUE_DEPTH];
-  logic                   pop;
-  logic [1:0]             push_position;
-  logic [QUEUE_DEPTH-1:0] push;
-  logic [QUEUE_DEPTH-1:0] shift;
+  logic [QUEUE_DEPTH-1:0]       queue_valid;
+  logic [QUEUE_DEPTH-1:0][87:0] queue_data;
+  logic                         queue_last [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][7:0]  queue_shader;
+  logic [QUEUE_DEPTH-1:0][2:0]  queue_bin;
+  logic                         pop;
+  logic [1:0]                   push_position;
+  logic [QUEUE_DEPTH-1:0]       push;
+  logic [QUEUE_DEPTH-1:0]       shift;
 
   assign pop = queue_valid[0] && ahit_ready;
   assign push_position = queue_count - 2'(pop);

@@ -72,15 +72,15 @@ module hau_merger
   endfunction
 
   // Entry table
-  logic [TAGS-1:0]       pending;
-  logic [TAGS-1:0]       returned;
-  logic [TAGS-1:0]       mergeable;
-  logic [TAGS-1:0]       queued;
-  logic [KEY_BITS-1:0]   entry_key [TAGS];
-  logic [SLICES-1:0]     entry_mask [TAGS];
-  logic [COUNT_BITS-1:0] entry_count [TAGS];
-  logic [1:0]            count_increment [TAGS];
-  logic [3:0]            count_decrement [TAGS];
+  logic [TAGS-1:0]               pending;
+  logic [TAGS-1:0]               returned;
+  logic [TAGS-1:0]               mergeable;
+  logic [TAGS-1:0]               queued;
+  logic [TAGS-1:0][KEY_BITS-1:0] entry_key;
+  logic [SLICES-1:0]             entry_mask [TAGS];
+  logic [COUNT_BITS-1:0]         entry_count [TAGS];
+  logic [1:0]                    count_increment [TAGS];
+  logic [3:0]                    count_decrement [TAGS];
 
   logic [TAGS-1:0] free;
   logic [TAGS-1:0] mergeable_pending;
