@@ -174,7 +174,7 @@ proc report_clock_groups { out_file wires } {
   set slice_tree [slice_tree_latencies]
 
   set out [open $out_file w]
-  puts $out "Clock groups on $wires wires[expr { $wires eq "placement" ? ", each with its allowance to the routed wires" : "" }]"
+  puts $out "Clock groups on $wires wires[expr { $wires eq "placement" ? ", each with its allowance to the routed wires, padded short of its target by the reserve" : "" }]"
   set failures {}
   foreach scene {slow fast} {
     set corner [expr { $scene eq "slow" ? "ss" : "ff" }]
@@ -231,13 +231,16 @@ proc report_clock_groups { out_file wires } {
       set off -
       if { [dict exists $clock_plan targets $group] } {
         lassign [dict get $clock_plan targets $group $corner] offset tolerance
-        set target [expr { $reference + $offset }]
-        if { $wires eq "placement" } {
-          set target [expr { $target - [dict get $clock_plan routed_reserve] }]
-        }
-        set target [format %.1f $target]
+        set target [format %.1f [expr { $reference + $offset }]]
         set off [format %.1f [expr { $mean - $target }]]
-        if { abs($mean - $target) > $tolerance && $wires ne "global" } {
+
+        # On the estimates a group may sit early by the reserve that the clock ECO pads on the
+        # routed wires, but no later than on the routed wires
+        set early_limit $tolerance
+        if { $wires eq "placement" } {
+          set early_limit [expr { $tolerance + [dict get $clock_plan routed_reserve] }]
+        }
+        if { ($off > $tolerance || -$off > $early_limit) && $wires ne "global" } {
           lappend failures [format "%s at %s: mean %.1f ps against %.1f +- %.1f ps" $group $scene $mean $target $tolerance]
         }
       }
