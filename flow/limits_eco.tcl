@@ -54,51 +54,64 @@ proc next_cell { lib_cell } {
   return ""
 }
 
-# One larger size at a time, at most six passes, so that a driver's own input edge is seen too
-set block [ord::get_db_block]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set resized 0
-set left {}
-for { set pass 1 } { $pass <= 6 } { incr pass } {
-  set pins [violations]
-  puts "Pass $pass: [llength $pins] pins over a transition limit"
-  if { $pins eq {} } {
-    break
-  }
-  set changed 0
-  set left {}
-  foreach name $pins {
-    set driver [driver_of $name]
-    if { $driver eq "" || [get_property $driver is_port] } {
-      lappend left $name
-      continue
-    }
-    set inst [get_property $driver instance]
-    set cell [get_property [get_lib_cells -of_objects $inst] name]
-    set larger [next_cell $cell]
-    if { $larger eq "" } {
-      lappend left $name
-      continue
-    }
-    replace_cell $inst $larger
-    puts "  [get_full_name $inst]: $cell to $larger for $name"
-    incr changed
-    incr resized
-  }
-  if { $changed == 0 } {
-    break
-  }
-}
-puts "Drivers made larger: $resized; pins left over a limit: [llength [violations]] [lsort -unique $left]"
-
-# Legal places, and new routes for the nets of every cell that changed or moved
-detailed_placement
-check_placement -verbose
+# One larger size at a time, at most six passes, so that a driver's own input edge is seen too,
+# then legal places and new routes for the nets of every cell that changed or moved. A re-routed
+# net can come out longer than its estimate: on release 1.2's first top a resized driver's net
+# took 114 um of new route and its load's edge went from 237 to 289 ps. So the limits are taken
+# again on the new wires, for at most three rounds, and a pin still over one stops the stage.
 source $::env(FLOW_SCRIPTS)/reroute_changed.tcl
-reroute_changed $places $::env(REPORTS_DIR)/limits_eco
+set block [ord::get_db_block]
+set resized 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set left {}
+  for { set pass 1 } { $pass <= 6 } { incr pass } {
+    set pins [violations]
+    puts "Round $round, pass $pass: [llength $pins] pins over a transition limit"
+    if { $pins eq {} } {
+      break
+    }
+    set changed 0
+    set left {}
+    foreach name $pins {
+      set driver [driver_of $name]
+      if { $driver eq "" || [get_property $driver is_port] } {
+        lappend left $name
+        continue
+      }
+      set inst [get_property $driver instance]
+      set cell [get_property [get_lib_cells -of_objects $inst] name]
+      set larger [next_cell $cell]
+      if { $larger eq "" } {
+        lappend left $name
+        continue
+      }
+      replace_cell $inst $larger
+      puts "  [get_full_name $inst]: $cell to $larger for $name"
+      incr changed
+      incr resized
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+  puts "Drivers made larger: $resized; pins left over a limit: [llength [violations]] [lsort -unique $left]"
+
+  detailed_placement
+  check_placement -verbose
+  reroute_changed $places $::env(REPORTS_DIR)/limits_eco
+  extract_parasitics -for_timing {*}$extraction
+  if { [violations] eq {} } {
+    break
+  }
+}
+set over [violations]
+if { $over ne {} } {
+  utl::error FLW 792 "Pins over a transition limit after the re-routes: [join $over { }]"
+}
 
 extract_parasitics -for_timing {*}$extraction
 report_worst_slack -max -digits 1
