@@ -43,3 +43,8 @@ gates-1,hau_top,"gated RTL, the tree builder's trees below the gates",clock tree
 gates-2,hau_top,"gated RTL, leaf drivers per gate",GDS and flat timing,+45.9 (flat),0,+6.0 (flat FF),-,-,-,-
 gates-3,hau_top,"gated RTL, clock ECO on extracted wires",GDS and partial sign-off,+78.4 (sign-off),0,+3.5 (sign-off),-,-,-,"5,475"
 gates-3,hau_top_narrow,"gated RTL, ECO on gates-3's base",GDS and flat timing,+62.1 (flat),0,+5.8 (flat FF),-,-,-,"5,475"
+gates-4,hau_top,"packed gated registers (b8cc277), clock ECO",GDS and partial sign-off,+49.9 (sign-off),0,+9.5 (sign-off),0,1 (cut spacing),-,"5,537"
+release-1.2-a,hau_top,"0e4383b, make signoff from a clean checkout",release sign-off (fail: rtl),+78.4 (sign-off),0,+3.5 (sign-off),0,0,"29,063","5,475"
+release-1.2-b,hau_top,"b8cc277, make signoff from a clean checkout",release sign-off (fail: one 263 ps edge),+49.9 (sign-off),0,+9.5 (sign-off),0,0,"29,063","5,537"
+limits-2,hau_top,"1ce297a, limits taken again after the re-route",GDS and partial sign-off,+49.9 (sign-off),0,+9.5 (sign-off),0,0,"29,063","5,538"
+limits-2,hau_top_narrow,"1ce297a, ECO on limits-2's base",GDS and partial sign-off,+50.0 (sign-off),0,+10.7 (sign-off),0,0,"29,063","5,540"
