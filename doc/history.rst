@@ -2,7 +2,7 @@
 Kokand-HAU history
 ==================
 
-Kokand-HAU has had three releases. Each one is a commit of main from which
+Kokand-HAU has had three releases, and a fourth is built but not yet signed off. Each one is a commit of main from which
 ``make signoff SIGNOFF_FLAGS=--release``, run in a fresh clone with an empty build folder, rebuilt
 the slice, the base top and the narrow outline to GDS, and which the sign-off passed at every level.
 The README gives the current release with its targets.
@@ -17,6 +17,14 @@ Releases
    * - Release
      - Commit
      - What changed
+   * - 1.2 (not yet signed off)
+     - 1ce297a
+     - The top's clock is distributed by groups of sinks, each with a root fed from the nearest
+       trunk point through repeaters and padded to a target against the slices' registers, and a
+       clock ECO pads the groups again on the routed wires. The top's feedback-enable registers
+       load through 50 clock gates. Hold is repaired after the tree and after detailed routing, not
+       at the global route. Record:
+       `Release 1.2: the release runs <../runs/2026-12-25-release-1.2.rst>`_.
    * - 1.1
      - 5c202dd
      - Each register file's write and read clock is gated by its own enable. The hold margins of
@@ -37,6 +45,26 @@ Releases
 
 Release 1.0.1's figures are in its record, and the record of release 1.1 sets the figures of both
 releases side by side.
+
+Release 1.2, not yet signed off
+===============================
+
+Release 1.2 rebuilds the top's clock distribution from its floorplan and gates the top's registers
+that held their values through feedback multiplexers. Against release 1.1, the flat skew across
+slices and top fell from 81.0 to 33.4 ps at SS and from 75.7 to 30.7 ps at FF, the sign-off's port
+skew from 48.3 to 13.4 ps, the top's hold buffers from 5,621 to 1,560, its cell area from
+6,107.98 to 5,537.5 um2 (the new goal is 5,850 um2) and the unit's power from 120.44 to 116.94 mW.
+The gated share of the top's registers rose from 1.5% to 45.3%. The figures are those of commit
+1ce297a's layouts. The record
+`Top clock tree by sink groups, and its gates <../runs/2026-12-25-clock-tree.rst>`_ gives the runs
+behind the release, and the plan's clock tree section the groups, targets and hold leads.
+
+Two release runs have been made. That of commit 0e4383b failed the sign-off's RTL check at the
+top, because the gated registers, written as unpacked arrays loaded under several gated clocks,
+read as memories with several clocks; they are now packed arrays. That of commit b8cc277 failed the
+top's electrical check on one pin's 263 ps edge (limit 250 ps) that the limits ECO's re-route had
+left; commit 1ce297a takes the limits again after each re-route. The release run of the mended
+commit is the next step, and release 1.1 stays the current release until it passes.
 
 Release 1.1
 ===========

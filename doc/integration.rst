@@ -22,10 +22,10 @@ Die (um)                       429.84 x 214.92     386.64 x 214.92
 Die area (um2)                 92,381.2            83,096.7
 East edge at x (um)            429.84              386.64
 M9 supply strap pairs          40                  36
-Setup slack, SS                +49.4 ps            +49.4 ps
-Hold slack, FF                 +11.1 ps            +11.1 ps
-Power, workload at TT          120.44 mW           120.43 mW
-Sign-off run                   gates-2 (5c202dd)   gates-2 (5c202dd)
+Setup slack, SS                +49.9 ps            +50.0 ps
+Hold slack, FF                 +9.5 ps             +10.7 ps
+Power, workload at TT          116.94 mW           116.92 mW
+Sign-off run                   rec12c (1ce297a)    rec12c (1ce297a)
 =============================  ==================  ==================
 
 The narrow outline is an ECO on the base's routed database (``make narrow-final``, built in
@@ -79,20 +79,23 @@ that ``axi_phase`` describes.
 
 The parent should expect the following insertion delay from the ``clk`` pin to the block's
 registers, so that it can balance the block with its neighbours. The figures are the earliest and
-latest sink in flat timing of the functional mode (``make check-flat``) on the layouts of
-route-top-2 and narrow-1.
+latest sink in flat timing of the functional mode (``make check-flat``) on release 1.2's layouts
+(commit 1ce297a, not yet through its release run).
 
 =================  ======  ===============  ===============  ==========
 Clock              Corner  Base (ps)        Narrow (ps)      Limit (ps)
 =================  ======  ===============  ===============  ==========
-clk_core arrival   SS      433.7 to 474.1   433.4 to 474.1   595
-clk_core arrival   FF      255.2 to 297.7   255.1 to 297.7   595
-clk_core skew      SS      40.4             40.7             100
-clk_core skew      FF      42.5             42.6             100
-clk_axi arrival    SS      580.5 to 582.0   580.5 to 582.0   715
-clk_axi arrival    FF      332.1 to 333.6   332.1 to 333.6   715
-clk_axi skew       SS, FF  1.5              1.5              100
+clk_core arrival   SS      423.8 to 457.3   423.8 to 457.3   595
+clk_core arrival   FF      255.9 to 286.7   255.9 to 286.7   595
+clk_core skew      SS      33.4             33.4             100
+clk_core skew      FF      30.7             30.7             100
+clk_axi arrival    SS      437.0 to 438.5   437.0 to 438.5   715
+clk_axi arrival    FF      266.9 to 268.8   266.9 to 268.8   715
+clk_axi skew       SS, FF  1.5, 1.9         1.5, 1.9         100
 =================  ======  ===============  ===============  ==========
+
+The earliest core sinks are a slice's and the intake's registers at the west pins, which the plan
+puts about 20 ps ahead of the rest of the top so that the candidate inputs meet hold.
 
 ``rst_n`` is synchronous to ``clk`` and ``s_axi_aresetn`` to the AXI master's clock. Both are
 active low and need no synchronizer at the block's edge. Their minimum lengths, and what each does
@@ -134,8 +137,9 @@ Budgets between the levels
 The slices are signed off on their own against the port budgets of the slice boundary in the plan
 (Timing budgets), and the top is signed off with the slices timed by their Liberty views. The
 block's ports toward the chip carry the budgets of the plan's section on ports of the top, which are
-in the SDC. The thinnest hold at a port is +52.1 ps at FF, at the output ``s_axi_wready``, and
-the thinnest hold inside is +11.1 ps in both outlines (release 1.1's layouts). The chip must not drive an input earlier
+in the SDC. On release 1.2's layouts the thinnest hold at FF is +9.5 ps in the base and +10.7 ps
+in the narrow outline, between two of the coalescer's registers on the scan path, and the thinnest
+at an output is +49.8 ps at ``s_axi_wready``. The chip must not drive an input earlier
 than the minimum input delay in the SDC.
 
 Both SDCs also set the design rules of the plan: a data transition of at most 250 ps and a fanout

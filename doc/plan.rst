@@ -428,15 +428,15 @@ and the top's groups are brought to them.
 ===============  ==============================================  =====  ================  ===========
 Group            Sinks and place                                 Count  Fed from          Root
 ===============  ==============================================  =====  ================  ===========
-intake           candidate skids at the west pins, and the       417    centre            ``clk_intake_buffer``
+intake           candidate skids at the west pins, and the       418    centre            ``clk_intake_buffer``
                  intake's registers west of the column channel
                  that they load (the bus and port registers)
-channel          the rest of the row channel: the slice link's   639    centre            ``clk_row_buffer``
+channel          the rest of the row channel: the slice link's   827    centre            ``clk_row_buffer``
                  fork, the result arbiter, and the intake's
                  control registers placed further east
 link             the slice link's four block gates and the       532    centre            ``clk_link_buffer``
                  branch registers behind them
-east             the east region: merger, coalescer, launcher,   2,619  channel buffer    ``clk_top_buffer``
+east             the east region: merger, coalescer, launcher,   2,430  channel buffer    ``clk_top_buffer``
                  registers and reset pipelines, and the gates
                  of the four register files
 gates            the 46 register gates of the merger,            2,411  channel buffer    ``clk_gates_buffer``
@@ -503,8 +503,8 @@ allowances foretell, most in the row channel, whose trees share the tracks with 
 buses. So the tree is padded 10 ps short of each target, and a clock ECO on the detailed-routed
 database (``flow/hau_top/clock_eco.tcl``) pads each group again on extracted wires, with the buffers
 that it still lacks beside the ones it has, and routes the few nets that this changes before the
-routed repair. On the gated top it added one buffer each to the intake, channel and link groups and
-routed six nets.
+routed repair. On release 1.2's top it added one buffer each to the intake and channel groups and
+routed four nets.
 
 After the tree's repair the flow prints each group's arrival range at both corners on the
 estimates with their allowances (``4_cts_clock_groups.txt``), and stops before routing when a group
@@ -546,8 +546,8 @@ clk_core to clk_axi                neither                     8 + 3 + 15 (from 
 =================================  ==========================  ===========================================
 
 The minimum input delay stays at the port budget's 0, and the skids' clock meets it: the skids'
-target of 24 ps ahead of the slices puts them about 26 ps ahead of the top's mean at SS and 17 ps
-at FF.
+target of 24 ps ahead of the slices put them 13.8 ps ahead of the top's mean at SS and 12.2 ps at FF
+on release 1.2's routed wires, where the top's mean sits 2.5 ps under the slices' at SS.
 
 Two means
 ~~~~~~~~~
@@ -738,15 +738,17 @@ cycles it did before. That gives 32 gates in the merger (the key and mergeable b
 eight in the coalescer (the head and tail of each slice buffer), four in the slice link and six in
 the launcher, 50 gates for 2,943 registers. Registers with a synchronous reset keep their enables
 in logic, because a reset behind a closed gate would not reach them (with ``ahit_ready`` held low,
-the launcher's queue would keep ``ahit_valid`` through the reset). The slice's files are unchanged.
+the launcher's queue would keep ``ahit_valid`` through the reset). The gated registers are written
+as packed arrays: as unpacked arrays loaded under several gated clocks, the sign-off's RTL reader
+took them for memories with several clocks, which no library maps, and its RTL check failed. The
+slice's files are unchanged.
 
-Release 1.1 is commit 5c202dd; release 1.0.1 was commit 76a3e4d and release 1.0 commit ba8f0e0.
-Release 1.1 gates every register file's clocks by their own enables, derives the hold margins
-above, places the top by wire and routability alone, and meets the power goals: 22.63 mW a slice
-against 26 mW and 120.44 mW for the unit against 130 mW, on the workload at TT, with every target
-of release 1.0.1 kept. ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of it rebuilt the
-slice, the base top and the narrow outline to GDS and passed at all three levels with nothing
-pending; its verdicts, figures and duration are in the release record in ``runs/``. Still open:
-the top's hold buffers (5,621) and flat skew (81.0 ps of 100 ps), both set by the intake's skid
-registers as the clock's latest sinks, and no gate on the top's own registers. The sizes and
-margins above are the plan's, and the measured figures stand in the README and in ``runs/``.
+Release 1.1 is commit 5c202dd, release 1.0.1 was commit 76a3e4d and release 1.0 commit ba8f0e0.
+Release 1.2, built at commit 1ce297a and not yet through its release run, builds the top's clock
+tree by the groups above, gates the top's feedback-enable registers, repairs hold after the tree
+and after detailed routing, and meets the top's cell area goal of 5,850 um2 with 5,537.5 um2, with
+every target of release 1.1 kept on its layouts. There the two means of the clock tree section lay
+2.1 ps apart at SS (442.8 ps for the top's registers, 444.9 ps for all) and 0.8 ps at FF (273.5
+and 272.7 ps), and the skids led them by 13.8 and 15.9 ps at SS and by 12.2 and 11.4 ps at FF. The
+sizes and margins above are the plan's, and the measured figures stand in the README and in
+``runs/``.

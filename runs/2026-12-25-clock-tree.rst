@@ -71,6 +71,19 @@ wires before the routed repair. It added one buffer each to the intake, channel 
 and routed six nets. The narrow outline's ECO first stopped on a fixed leaf driver at the launcher,
 which its new east edge cells overlapped; the leaf drivers are now movable, with dont_touch.
 
+The first release run of gates-3's commit failed the sign-off's RTL check at the top: the gated
+registers, written as unpacked arrays loaded under several gated clocks, read as memories with
+several clocks. Written as packed arrays (gates-4) they read as registers; the netlist is the same
+but for the registers' names, and the placement moved with the names. The east group's unpadded
+tree then landed 5.2 ps over its target on the estimates, inside its tolerance but not inside the
+tolerance less the ECO's reserve, and the tree stage stopped; a group may now sit early by the
+reserve on the estimates, never later than its tolerance. The limits ECO of gates-4 left one cut
+spacing violation on V6, and the shared re-route now routes the nets that the router leaves with
+violations again from scratch (one round sufficed). That re-route in turn lengthened a resized
+driver's net, and the release run of b8cc277 found one pin's edge at 263 ps against 250 ps; the
+limits ECO now takes the limits again after each re-route (commit 1ce297a, two rounds, the layout
+that the figures below describe but for 17 resized drivers).
+
 ============  =====================================================  ==========  ==========  ==========
 Run           Change                                                 Skew SS/FF  Hold bufs.  Area (um2)
 ============  =====================================================  ==========  ==========  ==========
@@ -78,48 +91,57 @@ gates-1       gated RTL, trees below the gates by the tree builder   218/121    
                                                                      (estimate)
 gates-2       leaf drivers per gate, gates and link groups           41.9/33.7   1,605       -
 gates-3       tree 10 ps short, clock ECO on extracted wires         38.1/30.3   1,708       5,475.2
+gates-4       packed registers (new names, new placement); early     33.4/30.4   1,560       5,537.3
+              groups pass at the tree, ECO pads them; DRC re-route
 ============  =====================================================  ==========  ==========  ==========
 
-The group report of gates-3 on extracted wires (``make clock-groups``)::
+The group report of gates-4, release 1.2's layout, on extracted wires (``make clock-groups``)::
 
-    slow: mean of the top's registers 436.2 ps, of all registers 442.8 ps, slices' registers 427.5 to 458.5 ps, mean 443.8 ps
-      axi                     102    447.7    448.4    449.1    439.8      8.6
-      channel                 639    433.2    440.1    452.7    439.8      0.3
-      east                   2619    431.0    440.2    453.0    439.8      0.4
-      gates                  2411    422.5    432.9    446.7    439.8     -6.9
-      intake                  219    417.7    424.1    429.9    419.8      4.3
-      link                    532    430.5    436.4    440.1    439.8     -3.4
-      skids                   198    417.9    422.1    427.2    419.8      2.3
-      skids lead the top's mean by 14.1 ps (at least 10.0 ps) and the all-register mean by 20.7 ps
+    slow: mean of the top's registers 442.7 ps, of all registers 444.9 ps, slices' registers 429.0 to 460.0 ps, mean 445.2 ps
+      axi                     102    436.9    437.9    438.4    441.2     -3.3
+      channel                 827    443.6    447.4    452.0    441.2      6.2
+      east                   2430    445.3    450.2    456.4    441.2      9.0
+      gates                  2411    425.2    435.9    446.0    441.2     -5.3
+      intake                  220    427.6    428.9    432.8    421.2      7.7
+      link                    532    433.9    442.9    451.9    441.2      1.7
+      skids                   198    427.7    429.0    432.8    421.2      7.8
+      skids lead the top's mean by 13.7 ps (at least 10.0 ps) and the all-register mean by 15.9 ps
+      core registers, slices included: 425.2 to 460.0 ps, skew 34.9 ps (bar 60.0 ps)
 
-Hold buffers of gates-3 by stage (``make hold-buffers``): 1,058 after the tree, 4 at the global
-route and 646 in the routed repair. The merger takes 716 (ports into its return registers, and the
-skids into its lookup keys), the skids 287 and the AXI registers 133. Thirteen endpoints take more
-than four buffers, all from an input port whose minimum delay is timed at the mean arrival: twelve
-AXI read-select registers, whose 10 to 12 buffers are shared by the address decode (one to three on
-any one path), and the core reset's first stage (5).
+Hold buffers of gates-4 by stage (``make hold-buffers``): 1,056 after the tree, 5 at the global
+route and 499 in the routed repair. The merger takes 740 (ports into its return registers, and the
+skids into its lookup keys) and the skids 303. Eight endpoints take more than four buffers: four
+AXI read-select registers behind an input port whose minimum delay is timed at the mean clock
+arrival (five or six buffers, shared by the address decode, one or two on any one path), three scan
+shift paths into the register block's counters, and one AXI data register whose buffers sit on
+other inputs.
 
-Other buffers and inverters (``make cell-area``): 12,118 in gates-3 against 13,139 in release 1.1.
+Other buffers and inverters (``make cell-area``): 13,305 in gates-4, against 13,139 in release 1.1
+and 12,118 in gates-3, so above the 13,000 of the area plan.
 
 ============  =====  =========  ===========  ===========  ====================
 Placed by     Cells  Inverters  East region  Row channel  Median net span (um)
 ============  =====  =========  ===========  ===========  ====================
-synthesis     6,939  6,931      5,103        1,831        1.1
-setup repair  2,266  879        835          1,405        46.3
-slew repair   2,124  0          971          1,145        55.3
-port buffers  759    0          509          207          -
+synthesis     6,841  6,833      5,095        1,740        1.2
+setup repair  2,873  1,138      845          2,009        38.3
+slew repair   2,667  0          986          1,675        52.9
+port buffers  760    0          507          207          -
+other         164    161        67           94           -
 ============  =====  =========  ===========  ===========  ====================
 
-Nearly all of synthesis's are inverters behind registers: the library's scan flops have only a QN
-output, so every register feeding logic of the other polarity keeps an inverter. The repair
-buffers drive long nets (median spans of 46 and 55 um), most of them in the row channel on the
-candidate and result buses that cross it. The count is under the 13,000 of the area plan, so no
-run tested a remedy.
+The main cause is the registers' output polarity: of the synthesized netlist's 6,979 inverters,
+5,316 sit right behind a register's QN, since the library's scan flops have only that output. One
+synthesis run tested it, with the library's only flop that has a Q output (``DFFHQx4``, which has
+no scan twin) allowed: synthesis used none of them and kept 6,995 inverters, so no choice of flop
+in this library takes them away. The repair buffers drive long nets (median spans of 38 and 53 um),
+most of them in the row channel on the candidate and result buses; gates-4's placement put 1,134
+more of them in the channel than gates-3's did.
 
 What was not run
 ================
 
 The trials above were judged at the tree stage, at the routed stage and by flat timing; only
-gates-3 went through the sign-off's timing, placement, routing and power checks (SIGNOFF PARTIAL,
-every check that ran passed), and the release run is the full sign-off. Hold buffers and skew of
-tree-1 to tree-7 are not comparable with gates-3 in every group, since the RTL changed between them.
+gates-3 and gates-4 went through the sign-off's timing, placement, routing and power checks (SIGNOFF
+PARTIAL; gates-4's routing check found the one cut spacing that the re-route then cleared), and the
+release run is the full sign-off. Hold buffers and skew of
+tree-1 to tree-7 are not comparable with gates-3 and gates-4 in every group, since the RTL changed between them.
