@@ -8,20 +8,22 @@ equivalence proof and the pin comparison, and runs the project's own checks::
 
     make signoff SIGNOFF_FLAGS=--release
 
-======================  ============  ================================================================
+======================  =============  ================================================================
 Commit                  Started (UTC)  Outcome
-======================  ============  ================================================================
-0e4383b                 13:38:07      ``hau_slice`` SIGNOFF PASS (28 checks). ``hau_top`` SIGNOFF FAIL
-                                      on ``rtl`` alone (29 passed): the sign-off's RTL reader took the
-                                      gated registers, unpacked arrays loaded under several gated
-                                      clocks, for memories with several clocks. Stopped during the
-                                      narrow outline's sign-off.
-b8cc277                 15:46:15      ``hau_slice`` SIGNOFF PASS (28 checks). ``hau_top`` SIGNOFF FAIL
-                                      on ``electrical`` alone: 29 passed; the one pin
-                                      ``load_slew8936/A`` had a 263 ps edge at SS against 250 ps.
-                                      The narrow outline's sign-off was still running when this record
-                                      was written.
-======================  ============  ================================================================
+======================  =============  ================================================================
+0e4383b                 13:38:07       ``hau_slice`` SIGNOFF PASS (28 checks). ``hau_top`` SIGNOFF FAIL
+                                       on ``rtl`` alone (29 passed): the sign-off's RTL reader took the
+                                       gated registers, unpacked arrays loaded under several gated
+                                       clocks, for memories with several clocks. Stopped during the
+                                       narrow outline's sign-off.
+b8cc277                 15:46:15       ``hau_slice`` SIGNOFF PASS (28 checks). ``hau_top`` SIGNOFF FAIL
+                                       on ``electrical`` alone: 29 passed; the one pin
+                                       ``load_slew8936/A`` had a 263 ps edge at SS against 250 ps.
+                                       The narrow outline's ECO kept all 61,881 base grid shapes west
+                                       of 373.95 um. Stopped at 17:22 during the narrow outline's
+                                       sign-off, to give the machine to whole runs of the mended
+                                       layouts.
+======================  =============  ================================================================
 
 The first failure was mended by writing the gated registers as packed arrays (the netlist is the
 same but for the registers' names; the placement moved with them, so the top was built and its
@@ -34,6 +36,16 @@ still over one; two rounds clear it at both outlines, with 17 drivers resized. O
 sign-off's partial runs (design, bench, size, placement, routing, power, slack, electrical, clocks,
 constrained and exceptions, ``--record``) passed every check that they ran at both outlines (11 of 11); their figures are those recorded
 in ``runs/signoff.csv``.
+
+On 1ce297a's layouts in the working build, whole runs of ``signoff run ... --release`` then passed
+30 of 31 checks at ``hau_top`` and 31 of 32 at ``hau_top_narrow``. The one failure in each is
+``levels``: "build/signoff/hau_slice/report.json says PASS, but changed since:
+rtl/hau_merger.sv, rtl/hau_launcher.sv, rtl/hau_coalescer.sv", since that build's slice run predates
+the packed registers; a release run signs the slice off first, as the run of b8cc277 did, where
+``levels`` passed. Among the checks that passed: ``electrical`` (worst data edge 233 ps and 246 ps),
+``record``, ``rtl``, ``drc`` (no violation in 190 of 946 and 172 of 858 windows), ``ir`` (0.75% on
+VDD at both outlines), ``frozen`` at the narrow outline, the mutants and coverage. ``make
+check-ir-split`` then passed: 1.06% on VDD and 1.01% on VSS over slice and top, at both outlines.
 
 The release run of the mended commit takes about two and a half hours and is the next step; until
 it passes, release 1.1 stays the current release.
@@ -49,31 +61,30 @@ Before and after
 ----------------
 
 Release 1.1 figures are from its release run; release 1.2 figures are from commit 1ce297a's layouts
-(the sign-off's partial runs, with IR drop from the release run of b8cc277) and the project's own
-checks. Sign-off figures are the sign-off command's, at SS for setup and slew and at FF for hold;
+(the sign-off's whole runs in the working build) and the project's own checks. Sign-off figures are the sign-off command's, at SS for setup and slew and at FF for hold;
 flat figures are ``make check-flat``'s. The slice is unchanged, so its column is release 1.1's.
 
-=============================  =================  ===================  ===================
-Figure (1.1 / 1.2)             Slice              Base top             Narrow top
-=============================  =================  ===================  ===================
-Power, workload at TT          22.63 mW           120.44 / 116.94 mW   120.43 / 116.92 mW
-Setup, sign-off                +33.9 ps           +49.4 / +49.9 ps    +49.4 / +50.0 ps
-Hold at FF, sign-off           +5.7 ps            +11.1 / +9.5 ps     +11.1 / +10.7 ps
-Setup, flat (SS)               -                  +37.0 / +25.4 ps     +35.3 / +25.2 ps
-Hold at FF, flat               -                  +6.3 / +6.3 ps       +6.3 / +6.3 ps
-clk_core insertion, flat SS    -                  509.0 / 457.3 ps     509.0 / 457.3 ps
-clk_core skew, flat SS         -                  81.0 / 33.4 ps       81.6 / 33.4 ps
-clk_core skew, flat FF         -                  75.7 / 30.7 ps       75.9 / 30.7 ps
-clk_axi insertion, flat SS     -                  564.8 / 438.5 ps     564.8 / 438.5 ps
-Port skew, clk_core, SS        11.5 ps            48.3 / 13.4 ps     48.2 / 13.5 ps
-Clock slew (60 ps)             26.7 ps            27.3 / 32.2 ps     27.3 / 32.2 ps
-Worst data slew (250 ps)       155 ps             232 / 233 ps      232 / 246 ps
-Static IR, VDD                 0.31%              0.89% / 0.75%        0.89% / not yet run
-Cell area                      6,616 um2          6,108 / 5,537.5 um2    6,108 / 5,539.9 um2
-Hold buffers                   2,075              5,621 / 1,560        5,621 / 1,638
-Registers behind a gate        59.2%              1.5 / 45.3%          the base's
-Routed wire                    241,781 um         622,036 / 629,111     617,944 / 625,057
-=============================  =================  ===================  ===================
+===========================  ==========  ===================  ===================
+Figure (1.1 / 1.2)           Slice       Base top             Narrow top
+===========================  ==========  ===================  ===================
+Power, workload at TT        22.63 mW    120.44 / 116.94 mW   120.43 / 116.92 mW
+Setup, sign-off              +33.9 ps    +49.4 / +49.9 ps     +49.4 / +50.0 ps
+Hold at FF, sign-off         +5.7 ps     +11.1 / +9.5 ps      +11.1 / +10.7 ps
+Setup, flat (SS)             -           +37.0 / +25.4 ps     +35.3 / +25.2 ps
+Hold at FF, flat             -           +6.3 / +6.3 ps       +6.3 / +6.3 ps
+clk_core insertion, flat SS  -           509.0 / 457.3 ps     509.0 / 457.3 ps
+clk_core skew, flat SS       -           81.0 / 33.4 ps       81.6 / 33.4 ps
+clk_core skew, flat FF       -           75.7 / 30.7 ps       75.9 / 30.7 ps
+clk_axi insertion, flat SS   -           564.8 / 438.5 ps     564.8 / 438.5 ps
+Port skew, clk_core, SS      11.5 ps     48.3 / 13.4 ps       48.2 / 13.5 ps
+Clock slew (60 ps)           26.7 ps     27.3 / 32.2 ps       27.3 / 32.2 ps
+Worst data slew (250 ps)     155 ps      232 / 233 ps         232 / 246 ps
+Static IR, VDD               0.31%       0.89% / 0.75%        0.89% / 0.75%
+Cell area                    6,616 um2   6,108 / 5,537.5 um2  6,108 / 5,539.9 um2
+Hold buffers                 2,075       5,621 / 1,560        5,621 / 1,638
+Registers behind a gate      59.2%       1.5 / 45.3%          the base's
+Routed wire                  241,781 um  622,036 / 629,111    617,944 / 625,057
+===========================  ==========  ===================  ===================
 
 Port skew at the other corners: 10.7 ps at TT and 11.0 ps at FF (narrow 10.7 and 11.1 ps), every
 port register within the sign-off's 62.5 ps.
@@ -183,15 +194,14 @@ What was not run or is open
 ---------------------------
 
 ``make check-own-bad`` ran on commit 0e4383b's layouts in the working build, and every bad input
-was refused: reset, launcher reset, SLVT, scan, flat timing, floorplan, IR split, register-file clock
-pins and clock groups; it was not run again on 1ce297a's layouts. On 1ce297a's layouts in the working build the own
-checks passed (reset on the RTL and the three netlists, launcher reset, SLVT at 0.62% and 0.63%,
-scan on 6 and 28 chains, flat timing, clock groups, floorplan), and so did ``make
-equivalence-top`` (2,524 of 2,524 points), ``make equivalence-narrow`` and ``make check-pins``. The
-IR split reads the sign-off's report of a whole run, so it waits for the release run. The
-narrow outline's whole sign-off, its IR drop and DRC, and its own checks on 1ce297a's layouts are
-not run yet.
+was refused: reset, launcher reset, SLVT, scan, flat timing, floorplan, IR split, register-file
+clock pins and clock groups; it was not run again on 1ce297a's layouts. On 1ce297a's layouts in the
+working build every own check passed (reset on the RTL and the three netlists, launcher reset, SLVT
+at 0.62% and 0.63%, scan on 6 and 28 chains, flat timing, clock groups, floorplan, and the IR split
+after the whole runs), and so did ``make equivalence-top`` (2,524 of 2,524 points), ``make
+equivalence-narrow`` and ``make check-pins``. ``make handoff`` was not run on these layouts.
 
-DRC is sampled as in every release; the windows that this run judged are in the sign-off's report.
+DRC is sampled as in every release: 36 of 150, 190 of 946 and 172 of 858 windows were judged on the
+new layouts, none with a violation.
 The top's mutant survivors 21 and 103 are those of every earlier release, in the slice's
 scoreboard, and the locked testbench gets no new test for them.

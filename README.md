@@ -32,11 +32,12 @@ The release run of commit b8cc277 (`make signoff SIGNOFF_FLAGS=--release` in a f
 SIGNOFF PASS for `hau_slice`, but SIGNOFF FAIL for `hau_top` on one check: the pin
 `load_slew8936/A` had a 263 ps edge against the 250 ps limit at SS, after the limits ECO's re-route
 had lengthened its net. The top's 29 other checks passed, its netlist was proved equal to its RTL,
-and the narrow outline's sign-off was still running at the time of writing. Commit 1ce297a makes
-the limits ECO take the limits again after each re-route and stop on a pin still over one. On its
-layouts the sign-off's electrical, timing, clock, routing, power and placement checks pass at both
-top outlines (partial runs), and so do both proofs, the pin comparison and the own checks but the
-IR split, which needs a whole run. Its release run, about two and a half hours, is the next step.
+and the run was stopped during the narrow outline's sign-off. Commit 1ce297a makes the limits ECO
+take the limits again after each re-route and stop on a pin still over one. On its layouts, whole
+`signoff run --release` runs in the working build passed 30 of 31 checks at `hau_top` and 31 of 32
+at `hau_top_narrow`; the one failure in each is `levels`, since that build's slice report predates
+the change to the top's RTL (a release run signs the slice off first). Both proofs, the pin
+comparison and every own check pass there too. Its release run, about two and a half hours, is the next step.
 The [release record](runs/2026-12-25-release-1.2.rst) gives the runs, the
 [clock tree record](runs/2026-12-25-clock-tree.rst) the work behind them, and the
 [history](doc/history.rst) the earlier releases.
@@ -46,8 +47,8 @@ Open (the clock tree record and the history give each in full):
   the area plan: 6,833 are synthesis's inverters, most behind a register's QN (the library's scan
   flops have no Q), and 5,540 are repair buffers on the row channel's long buses. A synthesis run
   with the library's one Q-output flop allowed used none of it.
-- DRC is sampled at every level: 36 of 150 and 190 of 946 windows on the new layouts in the release
-  run; three draws on release 1.0.1's layouts judged 84 of 150, 322 of 946 and 292 of 858.
+- DRC is sampled at every level: 36 of 150, 190 of 946 and 172 of 858 windows on the new layouts,
+  none with a violation; three draws on release 1.0.1's layouts judged 84, 322 and 292.
 - Paths, power and IR drop through the register files are estimates (typical views only).
 - The clock ECO on the routed top pads groups but cannot make one earlier; a group that routing
   makes later than its tolerance fails `make clock-groups`.
@@ -58,12 +59,10 @@ Open (the clock tree record and the history give each in full):
 
 ## Targets
 
-The slice's figures come from the release run of b8cc277 (release-1.2), whose slice is release
-1.1's. The top's come from commit 1ce297a's layouts, by the check in the last column: the
-sign-off's partial runs (rec12c) and the project's own checks; IR drop and coverage, which those
-runs left out, from the release run of b8cc277, whose layouts differ from them in 17 resized
-drivers and their nets. Where the narrow outline differs from the base top, its figure is given
-after "narrow". Release 1.1's figures are in its release record.
+The slice's figures come from the release run of b8cc277, whose slice is release 1.1's. The top's
+come from commit 1ce297a's layouts in the working build, by the check in the last column (the
+sign-off's whole runs there). Where the narrow outline differs from the base top, its figure is
+given after "narrow". Release 1.1's figures are in its release record.
 
 | target | limit | slice | top | check |
 |---|---|---|---|---|
@@ -78,7 +77,7 @@ after "narrow". Release 1.1's figures are in its release record.
 | SLVT share | at most 28% at each level | 0.02% of 36,258 cells | 0.62% of 37,837 (narrow 0.63% of 37,915) | `make check-vt` |
 | slice utilization, aspect | 52%, 1.5:1 | 52.0% placed, 54.3% routed, 147.3 x 98.3 um | - | `make check-floorplan`, sign-off |
 | layers, channels | slice M1-M5, top M1-M7, channels at most 12 um | M1-M5 | M1-M7, channels 11.88 and 4.34 um | sign-off, `make check-floorplan` |
-| static IR drop | 3% a rail: 1% slice, 2% top | 0.31% (2.19 mV) | 0.75% (5.22 mV) in the release run of b8cc277; with the slice's 0.31%, 1.06% | sign-off, `make check-ir-split` |
+| static IR drop | 3% a rail: 1% slice, 2% top | 0.31% (2.19 mV) | 0.75% (5.22 mV); 1.06% with the slice | sign-off, `make check-ir-split` |
 | scan chains | six a slice, four in the top | 6 shift clean | 28 shift clean | `make check-scan` |
 | control outputs after reset | no unknown | none (routed netlist) | none (RTL and routed netlists); launcher reset clean | `make check-reset`, `make check-launcher-reset` |
 | equivalence with the RTL | every point proved | placed netlist EQUIVALENT (CI) | 2,524 of 2,524 points, slices as boxes; narrow equal to the base | `make equivalence-top`, `make equivalence-narrow` |
@@ -87,7 +86,7 @@ after "narrow". Release 1.1's figures are in its release record.
 | power (goal) | slice at most 26.0 mW, unit at most 130.0 mW, workload at TT | 22.63 mW | 116.94 mW with the slices (narrow 116.92) | sign-off power check |
 | cell area (goal) | top at most 5,850 um2 | - | 5,537.5 um2 (narrow 5,539.9) | sign-off goals |
 | die area (goal) | slice 14,500, top 92,400, narrow 83,100 um2 | 14,477.8 um2 | 92,381.2 um2; narrow 83,096.7 um2 (386.64 x 214.92 um) | sign-off goals |
-| narrow outline | east strip of at least a tenth of the width, all targets kept | - | strip 43.2 um, SIGNOFF PASS, frozen logic and pin order | sign-off, `make check-pins` |
+| narrow outline | east strip of at least a tenth of the width, all targets kept | - | strip 43.2 um; frozen logic and pin order, grid and pins kept | sign-off, `make check-pins` |
 | hold buffers (plan) | top at most 2,000 | 2,075 | 1,560 (narrow 1,638) | `make hold-buffers` |
 | cell count | about 115,000, corrected to 150,210 | 29,727 at 24 rays | 29,063 in the top's own logic against 15,000 | sign-off size check |
 
