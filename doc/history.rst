@@ -2,7 +2,7 @@
 Kokand-HAU history
 ==================
 
-Kokand-HAU has had three releases, and a fourth is built but not yet signed off. Each one is a commit of main from which
+Kokand-HAU has had four releases. Each one is a commit of main from which
 ``make signoff SIGNOFF_FLAGS=--release``, run in a fresh clone with an empty build folder, rebuilt
 the slice, the base top and the narrow outline to GDS, and which the sign-off passed at every level.
 The README gives the current release with its targets.
@@ -17,14 +17,14 @@ Releases
    * - Release
      - Commit
      - What changed
-   * - 1.2 (not yet signed off)
-     - 1ce297a
+   * - 1.2
+     - 8a78627
      - The top's clock is distributed by groups of sinks, each with a root fed from the nearest
        trunk point through repeaters and padded to a target against the slices' registers, and a
        clock ECO pads the groups again on the routed wires. The top's feedback-enable registers
        load through 50 clock gates. Hold is repaired after the tree and after detailed routing, not
        at the global route. Record:
-       `Release 1.2: the release runs <../runs/2026-12-25-release-1.2.rst>`_.
+       `Release 1.2: make signoff from a clean checkout <../runs/2026-12-25-release-1.2.rst>`_.
    * - 1.1
      - 5c202dd
      - Each register file's write and read clock is gated by its own enable. The hold margins of
@@ -46,25 +46,33 @@ Releases
 Release 1.0.1's figures are in its record, and the record of release 1.1 sets the figures of both
 releases side by side.
 
-Release 1.2, not yet signed off
-===============================
+Release 1.2
+===========
 
 Release 1.2 rebuilds the top's clock distribution from its floorplan and gates the top's registers
 that held their values through feedback multiplexers. Against release 1.1, the flat skew across
 slices and top fell from 81.0 to 33.4 ps at SS and from 75.7 to 30.7 ps at FF, the sign-off's port
 skew from 48.3 to 13.4 ps, the top's hold buffers from 5,621 to 1,560, its cell area from
 6,107.98 to 5,537.5 um2 (the new goal is 5,850 um2) and the unit's power from 120.44 to 116.94 mW.
-The gated share of the top's registers rose from 1.5% to 45.3%. The figures are those of commit
-1ce297a's layouts. The record
+The gated share of the top's registers rose from 1.5% to 45.3%. The record
 `Top clock tree by sink groups, and its gates <../runs/2026-12-25-clock-tree.rst>`_ gives the runs
 behind the release, and the plan's clock tree section the groups, targets and hold leads.
 
-Two release runs have been made. That of commit 0e4383b failed the sign-off's RTL check at the
-top, because the gated registers, written as unpacked arrays loaded under several gated clocks,
-read as memories with several clocks; they are now packed arrays. That of commit b8cc277 failed the
-top's electrical check on one pin's 263 ps edge (limit 250 ps) that the limits ECO's re-route had
-left; commit 1ce297a takes the limits again after each re-route. The release run of the mended
-commit is the next step, and release 1.1 stays the current release until it passes.
+In a fresh clone of 8a78627, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt every level to GDS
+and gave SIGNOFF PASS for ``hau_slice`` (28 checks), ``hau_top`` (30) and ``hau_top_narrow`` (31),
+with nothing pending; both proofs, the pin comparison and every own check passed, and ``make
+handoff`` took 74 s. The run took 2 h 3 min (7,356 s). Two release runs before it failed: that of
+commit 0e4383b the sign-off's RTL check at the top, because the gated registers, written as
+unpacked arrays loaded under several gated clocks, read as memories with several clocks (they are
+now packed arrays); that of commit b8cc277 the top's electrical check, on one pin's 263 ps edge
+(limit 250 ps) that the limits ECO's re-route had left (commit 1ce297a takes the limits again after
+each re-route). The release record gives all three.
+
+Still open after release 1.2: the top's other buffers and inverters are 13,305, above the area
+plan's 13,000, mostly synthesis's inverters behind the scan flops' QN outputs and repair buffers on
+the row channel's buses; the clock ECO can pad a routed group but not make one earlier; and the
+items of release 1.1 below that release 1.2 did not change (DRC sampled, register-file estimates,
+the reset check's reach, mutant survivors 21 and 103).
 
 Release 1.1
 ===========
@@ -155,17 +163,17 @@ equal to the base's (``make equivalence-narrow``), and the base's netlist equal 
 (``make equivalence-top``, every compare point decided). The pin comparison shows the north, south
 and west pins identical and the east pins moved by exactly the strip (``make check-pins``).
 
-The RTL was frozen at ef0cf10 and changed once since, for the power finding: the register-file
-wrappers gate their clocks (see the plan's Status). Both levels are signed off in both modes at
+The RTL was frozen at ef0cf10 and changed twice since, each time for a power finding: the
+register-file wrappers gate their clocks (release 1.1), and the top's feedback-enable registers load
+through clock gates (release 1.2; see the plan's Status). Both levels are signed off in both modes at
 every corner. Both levels repair hold, setup, slew, load and fanout on the routed, extracted
 database, and fix what is left over a transition limit by an ECO (record
 `Hold after routing, and the design rules <../runs/2026-12-25-routed-repair.rst>`_). The project's own checks pass on the slice and on both top outlines. They are
 scan shift through all 28 chains, the four-state reset check on the RTL and on the routed netlists,
 flat timing across the hierarchy with clock insertion, skew and every register-file clock pin, the
 SLVT share, the floorplan check with slice utilization and channel widths, and the IR split between
-the levels. Each of them fails on its bad input (``make check-own-bad``). Local CI (``.ci/run``,
-with an empty environment) passed in 15 min 52 s at d92e46c, which is the release commit with the
-power and DRC records and the clock pin report's targets added.
+the levels. Release 1.2 adds the launcher's reset bench and the clock group report. Each of them fails on its
+bad input (``make check-own-bad``).
 
 What a pass covers
 ==================

@@ -25,7 +25,7 @@ M9 supply strap pairs          40                  36
 Setup slack, SS                +49.9 ps            +50.0 ps
 Hold slack, FF                 +9.5 ps             +10.7 ps
 Power, workload at TT          116.94 mW           116.92 mW
-Sign-off run                   rec12c (1ce297a)    rec12c (1ce297a)
+Sign-off run                   release 1.2         release 1.2
 =============================  ==================  ==================
 
 The narrow outline is an ECO on the base's routed database (``make narrow-final``, built in
@@ -79,8 +79,8 @@ that ``axi_phase`` describes.
 
 The parent should expect the following insertion delay from the ``clk`` pin to the block's
 registers, so that it can balance the block with its neighbours. The figures are the earliest and
-latest sink in flat timing of the functional mode (``make check-flat``) on release 1.2's layouts
-(commit 1ce297a, not yet through its release run).
+latest sink in flat timing of the functional mode (``make check-flat``) in the release run of
+release 1.2 (commit 8a78627).
 
 =================  ======  ===============  ===============  ==========
 Clock              Corner  Base (ps)        Narrow (ps)      Limit (ps)

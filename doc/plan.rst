@@ -743,8 +743,9 @@ as packed arrays: as unpacked arrays loaded under several gated clocks, the sign
 took them for memories with several clocks, which no library maps, and its RTL check failed. The
 slice's files are unchanged.
 
-Release 1.1 is commit 5c202dd, release 1.0.1 was commit 76a3e4d and release 1.0 commit ba8f0e0.
-Release 1.2, built at commit 1ce297a and not yet through its release run, builds the top's clock
+Release 1.2 is commit 8a78627 (its layouts are those of commit 1ce297a); release 1.1 was commit
+5c202dd, release 1.0.1 commit 76a3e4d and release 1.0 commit ba8f0e0. The RTL is frozen again at
+the release 1.2 commit. Release 1.2 builds the top's clock
 tree by the groups above, gates the top's feedback-enable registers, repairs hold after the tree
 and after detailed routing, and meets the top's cell area goal of 5,850 um2 with 5,537.5 um2, with
 every target of release 1.1 kept on its layouts. There the two means of the clock tree section lay

@@ -1,12 +1,72 @@
-Release 1.2: the release runs
-=============================
+Release 1.2: make signoff from a clean checkout
+===============================================
 
-Release 1.2 is not yet signed off. Two release runs were made in this session, each in a fresh
-clone with an empty build folder, with the command below, which rebuilds every level to GDS and
-signs each one off, proves the base top's netlist equal to its RTL, runs the narrow outline's
-equivalence proof and the pin comparison, and runs the project's own checks::
+Release 1.2 is commit 8a78627. In a fresh clone of it, with an empty build folder, the command
+below rebuilt every level to GDS and signed each one off: the slice, the base top on the slice's
+views, and the narrow outline's ECO on the base's routed top. It then proved the base top's netlist
+equal to its RTL, ran the narrow outline's equivalence proof and the pin comparison, and ran the
+project's own checks::
 
     make signoff SIGNOFF_FLAGS=--release
+
+It started at 18:46:21 UTC on 2026-12-25 and ended at 20:48:57 UTC, after 7,356 s (2 h 3 min).
+Sign-off ran with four jobs and the layout tool with its pinned thread counts. ``make handoff``
+then ran in the same clone and took 74 s. Commit 8a78627 differs from 1ce297a, on whose layouts
+``runs/signoff.csv`` was recorded, only in documents and records.
+
+Verdicts
+--------
+
+=================  ==============  ===========================================================
+Level              Ended (UTC)     Last line of ``signoff run ... --release``
+=================  ==============  ===========================================================
+hau_slice          19:06:34        SIGNOFF PASS hau_slice: 28 passed; not applicable: lock,
+                                   frozen, antenna, rebuilt, levels, faults
+hau_top            19:58:27        SIGNOFF PASS hau_top: 30 passed; not applicable: lock, frozen,
+                                   antenna, faults
+hau_top_narrow     20:47:49        SIGNOFF PASS hau_top_narrow: 31 passed; not applicable: lock,
+                                   antenna, faults
+=================  ==============  ===========================================================
+
+The times are those of each level's ``report.json``. The clone does not stand beside the lock
+folder, so ``lock`` had nothing to compare there. ``signoff run --only lock`` in the working
+checkout at 8a78627 passed at all three levels (3, 3 and 2 items). ``record`` passed at every level:
+every figure within 2% of ``runs/signoff.csv``. The DEF, netlist and SPEF of the base top and the
+narrow outline have the same SHA-256 as those of 1ce297a's layouts in the working build, on which
+the figures were recorded, and the slice's DEF and SPEF are those of release 1.1's run. ``levels``
+passed at the narrow outline, and the ``rtl`` check at the top (5 of 22,419 compare points rest on
+20,000 random cycles, ``u_merger.lookup_room``, as in release 1.1).
+
+The goals: power 22.63 mW against at most 26.0 mW in the slice, 116.94 mW against at most 130.0 mW
+in the top and 116.92 mW in the narrow outline; cell area 5,537.5 um2 and 5,539.9 um2 against at
+most 5,850 um2; the die goals as before.
+
+The rest of ``make signoff`` in the same run:
+
+- ``make equivalence-top``: EQUIVALENT, 2,524 of 2,524 compare points decided (295 outputs, 2,052
+  box pins, 177 register inputs), 6,779 registers a side.
+- ``make equivalence-narrow``: EQUIVALENT, register by register.
+- ``make check-pins``: 222 north, 275 south and 200 west pins identical, 99 east pins moved by
+  -43.200 um.
+- ``make check-own``: the reset check on the RTL, the slice netlist and both top netlists, and the
+  launcher's reset bench; the SLVT share (0.02% of 36,258 cells, 0.62% of 37,837, 0.63% of
+  37,915); scan shift through 6 and 28 chains; flat timing in both modes at both corners on both
+  outlines, with every register-file clock pin (setup +25.4 ps and +25.2 ps at SS, hold +6.3 ps at
+  FF, clk_core insertion 457.3 ps and skew 33.4 ps at SS, 30.7 ps at FF, clk_axi 438.5 ps); the
+  clock groups; the floorplan check of all three; the IR split (1.06% on VDD, 1.01% on VSS, of 3%).
+  All passed.
+- The narrow ECO's grid comparison: all 61,881 base shapes west of 373.950 um kept.
+
+``make check-own-bad`` then ran in the working build on the same layouts, and refused every bad
+input: the reset check (RTL and netlist), the launcher reset bench, the SLVT share, scan (cut chain
+and dead flop), flat timing (slow clock wires), the floorplan (moved pin, narrow die a grid step too
+wide), the IR split (2.9% on the top's VDD), the register-file clock pins (ICGx1 gate) and the
+clock groups (a BUFx2 intake root).
+
+Release runs before this one
+----------------------------
+
+Two earlier release runs of release 1.2 failed, each in a fresh clone with an empty build folder:
 
 ======================  =============  ================================================================
 Commit                  Started (UTC)  Outcome
@@ -19,10 +79,8 @@ Commit                  Started (UTC)  Outcome
 b8cc277                 15:46:15       ``hau_slice`` SIGNOFF PASS (28 checks). ``hau_top`` SIGNOFF FAIL
                                        on ``electrical`` alone: 29 passed; the one pin
                                        ``load_slew8936/A`` had a 263 ps edge at SS against 250 ps.
-                                       The narrow outline's ECO kept all 61,881 base grid shapes west
-                                       of 373.95 um. Stopped at 17:22 during the narrow outline's
-                                       sign-off, to give the machine to whole runs of the mended
-                                       layouts.
+                                       Stopped at 17:22 during the narrow outline's sign-off.
+8a78627                 18:46:21       SIGNOFF PASS at every level (above).
 ======================  =============  ================================================================
 
 The first failure was mended by writing the gated registers as packed arrays (the netlist is the
@@ -32,36 +90,14 @@ re-routed their nets and a via that the router had left too close, and the new r
 (``net10052``, from ``load_slew10554`` to ``load_slew8936``, 114 um) gave its load a 289 ps edge in
 the flow's extraction and 263 ps in the sign-off's. The stage printed the pin but went on. Commit
 1ce297a takes the limits again after each re-route, for at most three rounds, and stops on a pin
-still over one; two rounds clear it at both outlines, with 17 drivers resized. On its layouts the
-sign-off's partial runs (design, bench, size, placement, routing, power, slack, electrical, clocks,
-constrained and exceptions, ``--record``) passed every check that they ran at both outlines (11 of 11); their figures are those recorded
-in ``runs/signoff.csv``.
-
-On 1ce297a's layouts in the working build, whole runs of ``signoff run ... --release`` then passed
-30 of 31 checks at ``hau_top`` and 31 of 32 at ``hau_top_narrow``. The one failure in each is
-``levels``: "build/signoff/hau_slice/report.json says PASS, but changed since:
-rtl/hau_merger.sv, rtl/hau_launcher.sv, rtl/hau_coalescer.sv", since that build's slice run predates
-the packed registers; a release run signs the slice off first, as the run of b8cc277 did, where
-``levels`` passed. Among the checks that passed: ``electrical`` (worst data edge 233 ps and 246 ps),
-``record``, ``rtl``, ``drc`` (no violation in 190 of 946 and 172 of 858 windows), ``ir`` (0.75% on
-VDD at both outlines), ``frozen`` at the narrow outline, the mutants and coverage. ``make
-check-ir-split`` then passed: 1.06% on VDD and 1.01% on VSS over slice and top, at both outlines.
-
-The release run of the mended commit takes about two and a half hours and is the next step; until
-it passes, release 1.1 stays the current release.
-
-In the run of b8cc277 the top's other 29 checks passed: among them ``rtl`` (5 of 22,419 compare
-points rest on 20,000 random cycles, ``u_merger.lookup_room``, as in release 1.1), ``record``,
-``drc`` (no violation in 190 of 946 windows), ``ir`` (0.75% on VDD, 0.71% on VSS), the mutants (29
-of 30 and 19 of 20 caught) and coverage (99.3% of lines, 98.7% of branches). ``make
-equivalence-top`` then proved the netlist equal to its RTL, 2,524 of 2,524 compare points decided.
-The slice's 28 checks passed as in release 1.1.
+still over one; two rounds clear it at both outlines, with 17 drivers resized. Its layouts are
+those of the release.
 
 Before and after
 ----------------
 
-Release 1.1 figures are from its release run; release 1.2 figures are from commit 1ce297a's layouts
-(the sign-off's whole runs in the working build) and the project's own checks. Sign-off figures are the sign-off command's, at SS for setup and slew and at FF for hold;
+Release 1.1 figures are from its release run; release 1.2 figures are from the release run of
+8a78627 and the project's own checks on its layouts. Sign-off figures are the sign-off command's, at SS for setup and slew and at FF for hold;
 flat figures are ``make check-flat``'s. The slice is unchanged, so its column is release 1.1's.
 
 ===========================  ==========  ===================  ===================
@@ -193,15 +229,21 @@ shift mode ends at the same gate.
 What was not run or is open
 ---------------------------
 
-``make check-own-bad`` ran on commit 0e4383b's layouts in the working build, and every bad input
-was refused: reset, launcher reset, SLVT, scan, flat timing, floorplan, IR split, register-file
-clock pins and clock groups; it was not run again on 1ce297a's layouts. On 1ce297a's layouts in the
-working build every own check passed (reset on the RTL and the three netlists, launcher reset, SLVT
-at 0.62% and 0.63%, scan on 6 and 28 chains, flat timing, clock groups, floorplan, and the IR split
-after the whole runs), and so did ``make equivalence-top`` (2,524 of 2,524 points), ``make
-equivalence-narrow`` and ``make check-pins``. ``make handoff`` was not run on these layouts.
-
 DRC is sampled as in every release: 36 of 150, 190 of 946 and 172 of 858 windows were judged on the
 new layouts, none with a violation.
+
 The top's mutant survivors 21 and 103 are those of every earlier release, in the slice's
 scoreboard, and the locked testbench gets no new test for them.
+
+The top's other buffers and inverters stand at 13,305, above the 13,000 of the area plan, while the
+cell area goal is met; the clock tree record gives where they sit, what drives them and the
+synthesis run that tested the main cause.
+
+Where a divided clock is timed with both corners loaded in one session, the layout tool can give it
+the slow corner's latency up to its divider at the fast corner too, and the flow would then repair
+hold misses that the sign-off, one corner at a time, does not see. A session of the layout tool on
+the top's final database with extracted wires read ``clk_axi``'s arrival at the fast corner with
+the slow and fast corners loaded and with the fast corner alone: the same figures in both (the
+divider's gate 190.0 to 218.0 ps, the AXI registers from 227.8 ps, the worst ``clk_axi`` hold
++7.8 ps), so the AXI group's 78 hold buffers do not come from that. The session was a scratch
+script and is not part of the flow.

@@ -32,3 +32,4 @@ Records
 - `Release 1.1: make signoff from a clean checkout <2026-12-25-release-1.1.rst>`_
 - `Hold buffers of release 1.1 by stage and endpoint group, and the top's cell area <2026-12-25-hold-buffers-and-area.rst>`_
 - `Top clock tree by sink groups, and its gates <2026-12-25-clock-tree.rst>`_
+- `Release 1.2: make signoff from a clean checkout <2026-12-25-release-1.2.rst>`_

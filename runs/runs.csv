@@ -48,3 +48,6 @@ release-1.2-a,hau_top,"0e4383b, make signoff from a clean checkout",release sign
 release-1.2-b,hau_top,"b8cc277, make signoff from a clean checkout",release sign-off (fail: one 263 ps edge),+49.9 (sign-off),0,+9.5 (sign-off),0,0,"29,063","5,537"
 limits-2,hau_top,"1ce297a, limits taken again after the re-route",GDS and partial sign-off,+49.9 (sign-off),0,+9.5 (sign-off),0,0,"29,063","5,538"
 limits-2,hau_top_narrow,"1ce297a, ECO on limits-2's base",GDS and partial sign-off,+50.0 (sign-off),0,+10.7 (sign-off),0,0,"29,063","5,540"
+release-1.2,hau_slice,"8a78627, make signoff from a clean checkout, layout equal to release 1.1's",GDS and release sign-off,+33.9 (sign-off),0,+5.7 (sign-off),0,0,"29,727","6,616"
+release-1.2,hau_top,"8a78627, make signoff from a clean checkout, layout equal to limits-2",GDS and release sign-off,+49.9 (sign-off),0,+9.5 (sign-off),0,0,"29,063","5,538"
+release-1.2,hau_top_narrow,"8a78627, make signoff from a clean checkout, layout equal to limits-2",GDS and release sign-off,+50.0 (sign-off),0,+10.7 (sign-off),0,0,"29,063","5,540"
