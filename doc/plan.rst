@@ -713,6 +713,102 @@ gets its own sign-off configuration, ``signoff/hau_top_narrow.toml``, with the s
 ``[frozen]`` table that keeps the logic and the pin order. A pin comparison of the two outlines
 must show the north, south and west pins identical and every east pin moved by exactly 43.2 um.
 
+Spare cells
+===========
+
+Every level carries spare gates and flops in its base layers, so that a fix after tape-out can be
+made by rewiring them in the metal layers. They are grouped in clusters. A cluster holds what the
+fixes that this design is likely to need take: an inverted or gated enable, a changed compare, a
+new load condition for a register word, or a signal delayed by a cycle. A spare often has to take
+over the select of a whole register word, 16 to 32 pins, and a metal-only change can neither resize
+a cell nor add a buffer, so the common gates come in their x2 versions and each cluster has one
+strong buffer.
+
+=====================  ==============  =====  ===========================================
+Cell                   Library cell    Count  Use
+=====================  ==============  =====  ===========================================
+Inverter               INVx2 (LVT)     2      inverted enable, polarity of a select
+Buffer                 BUFx4f (LVT)    1      drive for a select of a whole word
+NAND2, NOR2            x2 (LVT)        1 + 1  gated enable, decode term
+AND2, OR2              x2 (LVT)        1 + 1  load condition, gated close condition
+AOI21, OAI21           x1 (LVT)        1 + 1  two-level condition in one cell
+XNOR2                  XNOR2x2 (LVT)   1      changed compare, one bit a cell
+Scan flop              SDFHx1 (RVT)    1      a signal delayed by a cycle
+Tie low, tie high      TIELOx1/TIEHIx1 1 + 1  tie every input of the cluster
+=====================  ==============  =====  ===========================================
+
+A cluster is 13 cells, 5.7 um of one row and 1.545 um2 (1.181 um2 without its flop). NAND2 and AND2
+inputs are tied high and all others low, so one input of a NAND2 taken from its tie makes an
+inverter of it. Outputs are left open. The flop's D is tied low, its clock is the core clock and
+its scan enable is ``scan_en``, and the scan stitch puts it on a chain like any other flop, so the
+checks see no unclocked register and no flop off a chain, and a flop that a fix takes into use is
+already scanned. A cluster takes its flop only where at least four registers lie within half a
+pitch. Under the top's slices the rows hold only the slices' port and feed buffers, and a flop
+there pulled the east group's clock tree across the die (its mean came out 77 ps late at SS in the
+first placement with spares).
+
+Reach
+-----
+
+A spare connection adds wire from the signal to the spare and from the spare to its loads, about
+twice the distance to the cluster. On M2 to M4 a wire has 0.15 to 0.19 fF per um and 20 to 46 ohm
+per um. An x2 spare pays about 2.6 ps per fF at SS (LVT, from the kit's slow Liberty), 0.47 ps per
+um of its output wire, and an x1 driver of the signal about 4.9 ps per fF, 0.9 ps per um. The wire's
+own RC adds 0.004 to 0.009 ps per um squared. We give a fix 50 ps of added wire delay, which is
+about 1.4 ps per um of distance, so a full cluster must lie within 36 um of every standard cell of
+the top. The slice closes with less setup slack (about 34 ps at sign-off against 50 ps at the top),
+so its bar is 30 um. A square grid of pitch p reaches about p, so the slice's grid is 24 um and the
+top's 30 um. A grid column that falls into the top's east keep-out moves to its edge, which keeps
+the cells along the narrow outline's new edge in reach.
+
+============  ========  ========  ========  ===============  ==================
+Level         Pitch     Reach     Clusters  Spare area       Share of cells
+============  ========  ========  ========  ===============  ==================
+hau_slice     24 um     30 um     24        36.4 um2         0.55%
+hau_top       30 um     36 um     49        68.8 um2         1.24%
+============  ========  ========  ========  ===============  ==================
+
+The top also gets one cluster at the centre of each bin's timer registers, eight in all, because
+the coalescer is where the late change below goes. On the narrow outline of release 1.2 the paths
+that it touches had these setup slacks at SS: 83 to 181 ps on the nets that decode a write into a
+bin, 111 to 189 ps on the bins' allocate nets, 115 to 219 ps at the timer registers and 70 to 109 ps
+at the bin state registers. The new select of a timer word drives 16 to 19 pins, about 11 fF and
+its wire, where a spare x2 gate takes 45 to 70 ps. That margin is thin for the bins whose second
+writer decides late, so each bin has a cluster of its own beside its timer registers. These eight
+clusters put the top above the 1% of standard-cell area that we aim at.
+
+Spares in the flow
+------------------
+
+The spares are placed after global placement, ahead of the scan stitch, and legalized with the
+rest. Right after that the flow sets them FIRM, so no later legalization moves them. The gates,
+the ties and the tie nets are dont_touch, so no repair removes, resizes or buffers them. The flops
+are not dont_touch, because the tree builder stops on a dont_touch sink. The spares count as cells
+everywhere: in the cell area goal, in power (leakage, and the flops' clock pins), in utilization
+(the slice's die is sized before the spares and stays at its released outline), and in the SLVT
+share, which they lower since none is SLVT. ``make spare-cells`` reports each routed level's
+clusters, the farthest standard cell from a full cluster and any spare that is open, retied or
+changed.
+
+Metal-only change
+=================
+
+The narrow outline ships with one late change, made in the metal layers alone as its own level,
+``hau_top_metal``. BIN_TIMEOUT becomes an idle timeout (interface specification, Any-hit batches).
+In the RTL it is two conditions in the coalescer, given as a patch in ``eco/``: a bin's timer loads
+again on every write into the bin, not only when it is allocated, and its timer closes an open bin
+only in a cycle with no write into it. The testbench's patch adds the directed tests of the idle
+timeout. Make applies both to copies and synthesizes the patched RTL, whose netlist the sign-off's
+equivalence check compares with the ECO's.
+
+The ECO starts from the narrow outline's final database and changes connections only. Per bin it
+takes a spare OR2 (NAND2 where the decode terms exist only inverted) for the write into the bin,
+a NOR2 or AND2 for its complement, and an AND2 that gates the timer's expiry with it, and moves the
+timer's select pins from the allocate net to the new nets. The changed nets are routed on M2 to M4.
+No cell is added, moved or resized, and M5 and every layer above it, with the vias from V4 up, stay
+as they are. The sign-off's frozen check holds the base layers, the pins, the outline and the clock
+tree to the narrow outline's.
+
 Status
 ======
 

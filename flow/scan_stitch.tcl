@@ -1,5 +1,8 @@
 # Scan chains stitched by location: balanced chains, each a serpentine through a column of flops
 
+# Spare cells first, so that their flops join the chains
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)

@@ -72,6 +72,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_lock.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/hau_top/resize.tcl
 export SCAN_CHAINS = 4
 export TNS_END_PERCENT = 100
