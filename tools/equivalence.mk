@@ -1,6 +1,6 @@
 # Equivalence of the top's netlists (eqcheck), included by the top Makefile
 
-.PHONY: equivalence-top equivalence-top-bad equivalence-narrow equivalence-narrow-bad
+.PHONY: equivalence-top equivalence-top-bad equivalence-narrow equivalence-narrow-bad equivalence-metal
 
 TOP_EQ_NETLIST ?= $(BUILD)/hau_top/final/final.v
 TOP_EQ_SYNTH ?= $(BUILD)/hau_top/synth
@@ -17,15 +17,16 @@ TOP_EQ_SCRIPTS = tools/eqcheck/hau_top.yaml tools/eqcheck/remove_port.tcl tools/
 # hints.lec is left out of the stages: the middle netlists that it names hold the slice as a stub
 # module, which the checker will not take beside the slice's Liberty cell, and eqcheck open stops
 # on it. The ladder of the stages is what the proof uses.
+# A job's folder, netlist, and optionally the RTL and the synthesis whose stages guide the proof
 define top_eq_job
 	rm -rf $(1)/in $(1)/out
 	mkdir -p $(1)/in $(1)/out
 	cp $(TOP_EQ_SLICE_LIB) $(1)/in/hau_slice_ss.lib
 	$(GATESYN) ref --top hau_top $(addprefix --lib ,$(SLOW_LIBS) $(REGFILE_LIBS) $(1)/in/hau_slice_ss.lib) \
-	  --blackbox hau_slice --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(TOP_RTL) \
+	  --blackbox hau_slice --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(or $(3),$(TOP_RTL)) \
 	  > $(1)/out/ref.log 2>&1 || { tail -n 20 $(1)/out/ref.log; exit 1; }
 	tclsh tools/eqcheck/remove_port.tcl $(2) $(1)/in/net.v hau_top scan_out
-	cp -r $(TOP_EQ_SYNTH)/stages $(1)/in/stages
+	cp -r $(or $(4),$(TOP_EQ_SYNTH))/stages $(1)/in/stages
 	rm -f $(1)/in/stages/hints.lec
 	@sed -e "s|@LIBERTY@|$(EQ_LIBERTY), 'in/hau_slice_ss.lib'|" tools/eqcheck/hau_top.yaml > $(1)/job.yaml
 endef
@@ -40,21 +41,44 @@ $(TOP_EQ_DIR)/inputs.sha256: FORCE $(TOP_EQ_INPUTS)
 	$(call content_stamp,$(TOP_RTL) $(TOP_EQ_INPUTS) $(sort $(wildcard $(TOP_EQ_SYNTH)/stages/*)) \
 	  $(SLOW_LIBS) $(REGFILE_LIBS) $(TOP_EQ_SCRIPTS),$(GATESYN) --version; $(EQCHECK) --version)
 
-$(TOP_EQ_DIR)/passed: $(TOP_EQ_DIR)/inputs.sha256
-	rm -f $@
-	$(call top_eq_job,$(TOP_EQ_DIR),$(TOP_EQ_NETLIST))
-	@cd $(TOP_EQ_DIR) || exit 1; \
+# A job's run in its folder, for the netlist named
+define top_eq_prove
+	@cd $(1) || exit 1; \
 	start=$$(date +%s); $(EQCHECK) --config job.yaml > out/run.log 2>&1; status=$$?; \
-	echo "$(TOP_EQ_NETLIST): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	grep -h "Verdict" out/run.log || tail -n 20 out/run.log; \
 	tclsh $(CURDIR)/tools/eqcheck/compare_points.tcl out/report.json $$status > out/points.txt; decided=$$?; \
 	cat out/points.txt; \
 	if [ $$decided -ne 0 ]; then \
-	  echo "Points left open (eqcheck open, full list in $(TOP_EQ_DIR)/out/open.log):"; \
+	  echo "Points left open (eqcheck open, full list in $(1)/out/open.log):"; \
 	  $(EQCHECK) open --config job.yaml out/open.txt > out/open.log 2>&1; \
 	  grep -v "search is at work" out/open.log | cut -c 1-2000; \
 	  exit 1; \
 	fi
+endef
+
+$(TOP_EQ_DIR)/passed: $(TOP_EQ_DIR)/inputs.sha256
+	rm -f $@
+	$(call top_eq_job,$(TOP_EQ_DIR),$(TOP_EQ_NETLIST))
+	$(call top_eq_prove,$(TOP_EQ_DIR),$(TOP_EQ_NETLIST))
+	touch $@
+
+# The metal-only change's netlist against the RTL with the late change, guided by that RTL's synthesis
+.PHONY: equivalence-metal
+METAL_EQ_NETLIST ?= $(BUILD)/hau_top_metal/final/final.v
+METAL_EQ_DIR ?= $(shell readlink -f $(BUILD))/hau_top_metal/eqcheck
+METAL_EQ_INPUTS = $(METAL_EQ_NETLIST) $(METAL)/synth/synth.v $(TOP_EQ_SLICE_LIB)
+
+equivalence-metal: $(METAL_EQ_DIR)/passed
+
+$(METAL_EQ_DIR)/inputs.sha256: FORCE $(METAL_EQ_INPUTS)
+	$(call content_stamp,$(METAL_RTL) $(METAL_EQ_INPUTS) $(sort $(wildcard $(METAL)/synth/stages/*)) \
+	  $(SLOW_LIBS) $(REGFILE_LIBS) $(TOP_EQ_SCRIPTS),$(GATESYN) --version; $(EQCHECK) --version)
+
+$(METAL_EQ_DIR)/passed: $(METAL_EQ_DIR)/inputs.sha256
+	rm -f $@
+	$(call top_eq_job,$(METAL_EQ_DIR),$(METAL_EQ_NETLIST),$(METAL_RTL),$(METAL)/synth)
+	$(call top_eq_prove,$(METAL_EQ_DIR),$(METAL_EQ_NETLIST))
 	touch $@
 
 # The same proof with the buffer before the chit_valid port turned into an inverter, which must

@@ -38,8 +38,9 @@ stage_scripts_2_1_floorplan = flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/sc
 stage_scripts_2_2_floorplan_macro = flow/$(1)/macros.tcl flow/$(1)/grid.tcl
 stage_scripts_2_3_floorplan_tapcell = flow/taps.tcl $(if $(filter hau_top,$(1)),$(TOP_REPAIR_HOOK))
 stage_scripts_2_4_floorplan_pdn = flow/$(1)/pdn.tcl flow/$(1)/grid.tcl flow/check_supply.tcl
-stage_scripts_3_3_place_gp = flow/scan_stitch.tcl flow/place_clock_gates.tcl flow/register_file_gates.tcl $(if $(filter hau_top,$(1)),flow/hau_top/resize.tcl)
-LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp
+stage_scripts_3_3_place_gp = flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_cells.plan flow/place_clock_gates.tcl flow/register_file_gates.tcl $(if $(filter hau_top,$(1)),flow/hau_top/resize.tcl)
+stage_scripts_3_5_place_dp = flow/spare_lock.tcl
+LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp 3_5_place_dp
 
 # The netlist and constraints from synthesis enter the flow only when their content changes, and
 # a stage whose scripts changed loses its database so the flow redoes it and all after it.
@@ -569,6 +570,49 @@ narrow-final: $(NARROW_RESULTS)/5_route.odb
 	@for kind in def gds v spef; do \
 	  cmp -s $(NARROW_RESULTS)/6_final.$$kind $(NARROW_FINAL)/final.$$kind || cp $(NARROW_RESULTS)/6_final.$$kind $(NARROW_FINAL)/final.$$kind; \
 	done
+
+# Metal-only change on the narrow outline's final database, in a build folder of its own. The ECO
+# writes the database ahead of the final report, whose steps the flow runs as for the other outlines.
+.PHONY: metal-eco metal-final picture-metal
+METAL_RESULTS = $(abspath $(METAL))/results
+METAL_FINAL = $(METAL)/final
+orfs_metal = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/hau_top/config.mk) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) \
+  SYNTH_DIR=$(call layout_home,hau_top)/synth \
+  WORK_HOME=$(abspath $(METAL)) \
+  LOG_DIR=$(abspath $(METAL))/logs \
+  OBJECTS_DIR=$(abspath $(METAL))/objects \
+  REPORTS_DIR=$(abspath $(METAL))/reports \
+  RESULTS_DIR=$(METAL_RESULTS) \
+  METAL_BASE_RESULTS=$(NARROW_RESULTS) METAL_CHANGE=$(abspath eco/idle_timeout.tcl) METAL_LAYERS=M2-M4 \
+  -o $(METAL_RESULTS)/1_2_yosys.v -o $(METAL_RESULTS)/1_2_yosys.sdc
+
+$(METAL)/stamps/metal: FORCE
+	@test -f $(NARROW_RESULTS)/6_final.odb || { echo "The narrow outline has no final database: run make narrow-final first"; exit 1; }
+	$(call content_stamp,eco/metal.tcl eco/idle_timeout.tcl flow/hau_top/fastroute.tcl $(NARROW_RESULTS)/6_final.odb,true)
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL)/stamps/metal
+	@mkdir -p $(METAL_RESULTS)
+	rm -f $@
+	cp $(NARROW_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+	$(orfs_metal) run RUN_SCRIPT=$(abspath eco/metal.tcl) RUN_LOG_NAME_STEM=eco_metal > /dev/null \
+	  && test -f $@ || { echo "The metal-only ECO failed (see $(METAL)/logs/eco_metal.log)"; exit 1; }
+	@grep -h -E "^Pins connected|^Nets routed|^worst slack|^tns" $(METAL)/logs/eco_metal.log
+
+metal-eco: $(METAL_RESULTS)/6_1_fill.odb
+
+metal-final: $(METAL_RESULTS)/6_1_fill.odb
+	$(orfs_metal) do-6_final.sdc do-6_report
+	$(orfs_metal) do-gds
+	@mkdir -p $(METAL_FINAL)
+	@for kind in def gds v spef; do \
+	  cmp -s $(METAL_RESULTS)/6_final.$$kind $(METAL_FINAL)/final.$$kind || cp $(METAL_RESULTS)/6_final.$$kind $(METAL_FINAL)/final.$$kind; \
+	done
+
+picture-metal:
+	klayout -zz -r flow/picture.py -rd def=$(METAL_FINAL)/final.def -rd png=$(METAL_FINAL)/final.png \
+	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off
 
 picture-narrow:
 	klayout -zz -r flow/picture.py -rd def=$(NARROW_FINAL)/final.def -rd png=$(NARROW_FINAL)/final.png \

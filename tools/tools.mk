@@ -26,6 +26,15 @@ $(BUILD)/hau_top/synth/synth.v: $(BUILD)/hau_top/synth/inputs.sha256
 	cp constraints/hau_top.func.sdc $(@D)/synth.sdc
 	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/vt.txt
 
+# Synthesis of the top with the late change, which the metal-only ECO is proved against
+$(METAL)/synth/inputs.sha256: FORCE $(METAL_DESIGN)
+	$(call content_stamp,$(METAL_RTL) constraints/hau_top.func.sdc tools/synth/synth.tcl,$(GATESYN) --version)
+
+$(METAL)/synth/synth.v: $(METAL)/synth/inputs.sha256
+	$(GATESYN) tools/synth/synth.tcl hau_top $(@D) $(METAL_RTL) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	cp constraints/hau_top.func.sdc $(@D)/synth.sdc
+	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/vt.txt
+
 # Equivalence of the slice's last netlist (placed, else synthesized) with its RTL. The checker
 # refuses paths through a symbolic link and inputs in its working folder, so it runs in the
 # resolved build folder with its inputs in in/.
