@@ -21,6 +21,15 @@ design_files = $(filter-out rtl/memory/%,$(shell python3 -c 'import json, sys; p
 SLICE_RTL := $(call design_files,designs/hau_slice.json)
 TOP_RTL := $(call design_files,design.json)
 
+# Late change of the any-hit bins' timeout, made in the metal layers of the narrow outline: patches
+# of the frozen RTL and testbench, applied to copies from which the level's design file is written
+METAL := $(BUILD)/hau_top_metal
+METAL_SOURCES := $(METAL)/src
+METAL_PATCHES := eco/idle_timeout.rtl.patch eco/idle_timeout.tb.patch
+METAL_DESIGN := $(METAL)/design.json
+METAL_PATCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(METAL_PATCHES))
+METAL_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(METAL_PATCHED)),$(METAL_SOURCES)/$(file),$(file)))
+
 # A stage is redone when the content of its inputs changes, not their dates. Its stamp holds a
 # hash of the input files and of the tool versions, and is rewritten only when that hash moves.
 define content_stamp
@@ -66,8 +75,8 @@ ci:
 	$(MAKE) equivalence-slice
 	$(MAKE) early
 
-# Every level from a clean checkout, the slice first because the top reads its views, then the own
-# checks. A failing level does not stop the rest, and the target fails at the end.
+# Every level from a clean checkout, the slice first because the top reads its views, the metal-only
+# change last because it starts from the narrow outline, then the own checks. A failing level does not stop the rest, and the target fails at the end.
 signoff:
 	$(MAKE) final-slice views-slice
 	@failed=""; \
@@ -78,10 +87,13 @@ signoff:
 	$(MAKE) narrow-final $(NARROW_PINS) || exit 1; \
 	$(SIGNOFF) run signoff/hau_top_narrow.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed hau_top_narrow"; \
 	$(MAKE) --no-print-directory equivalence-narrow || failed="$$failed equivalence-narrow"; \
+	$(MAKE) metal-final $(METAL_DESIGN) $(METAL)/synth/synth.v $(METAL_PINS) || exit 1; \
+	$(SIGNOFF) run signoff/hau_top_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed hau_top_metal"; \
+	$(MAKE) --no-print-directory equivalence-metal || failed="$$failed equivalence-metal"; \
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
 	$(MAKE) --no-print-directory check-own || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off passed at every level of both outlines, with the base top's proof against its RTL, the narrow outline's equivalence and pins, and the own checks"
+	echo "Sign-off passed at every level, with the proofs of the base top and the metal-only change against their RTL, the narrow outline's equivalence, the pins and the own checks"
 
 # Own sign-off checks
 OWN := $(BUILD)/own
@@ -98,14 +110,14 @@ TOP_OUTLINES ?= hau_top $(if $(wildcard $(BUILD)/hau_top_narrow/final/final.*),h
 
 check-own:
 	@failed=""; \
-	for target in check-reset check-launcher-reset check-vt check-scan check-flat clock-groups check-floorplan check-ir-split; do \
+	for target in check-reset check-launcher-reset check-vt check-scan check-flat clock-groups check-floorplan check-ir-split spare-cells; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
 
 check-own-bad: check-reset-bad check-launcher-reset-bad check-vt-bad check-scan-bad check-flat-bad check-floorplan-bad check-ir-split-bad \
-  clock-pins-bad clock-groups-bad
+  clock-pins-bad clock-groups-bad spare-cells-bad
 
 # Four-state reset, on the RTL, with the routed slice netlist in the top's RTL, and on each top
 # outline's routed netlist with the slice netlist in it
@@ -225,13 +237,31 @@ check-ir-split-bad:
 	  || { echo "The IR split failed, but not on the VDD sum"; exit 1; }
 	@echo "The IR split refused a top with 2.9% on VDD, as it must"
 
+# Patched copies and the design file of the metal-only change
+.PHONY: metal-design
+metal-design: $(METAL_DESIGN)
+
+$(METAL)/sources.sha256: FORCE
+	$(call content_stamp,design.json $(METAL_PATCHED) $(METAL_PATCHES) eco/design.py,true)
+
+$(METAL_DESIGN): $(METAL)/sources.sha256
+	rm -rf $(METAL_SOURCES)
+	mkdir -p $(METAL_SOURCES)
+	tar -cf - $(METAL_PATCHED) | tar -xf - -C $(METAL_SOURCES)
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SOURCES) < $$patch || exit 1; done
+	python3 eco/design.py design.json $(METAL_SOURCES) $(METAL_PATCHES) "+test=idle" > $@
+
 # Pin files of the top's two outlines, and the narrow outline's pins against the base
 .PHONY: check-pins check-pins-bad
 PIN_WRITER := signoff/write_pins.tcl
 PIN_COMPARE := signoff/compare_pins.tcl
 TOP_PINS := $(BUILD)/hau_top/final/hau_top.pins
 NARROW_PINS := $(BUILD)/hau_top_narrow/final/hau_top_narrow.pins
+METAL_PINS := $(BUILD)/hau_top_metal/final/hau_top_metal.pins
 PINS_BAD := $(OWN)/pins-bad
+
+# The metal-only change joins the pin check as soon as any of its final files exists
+METAL_OUTLINE := $(if $(wildcard $(BUILD)/hau_top_metal/final/final.*),hau_top_metal)
 
 $(BUILD)/hau_top/final/hau_top.pins: $(BUILD)/hau_top/final/final.def $(PIN_WRITER)
 	tclsh $(PIN_WRITER) $< $@
@@ -239,11 +269,22 @@ $(BUILD)/hau_top/final/hau_top.pins: $(BUILD)/hau_top/final/final.def $(PIN_WRIT
 $(BUILD)/hau_top_narrow/final/hau_top_narrow.pins: $(BUILD)/hau_top_narrow/final/final.def $(PIN_WRITER)
 	tclsh $(PIN_WRITER) $< $@
 
-check-pins: $(TOP_PINS) $(NARROW_PINS)
+$(BUILD)/hau_top_metal/final/hau_top_metal.pins: $(BUILD)/hau_top_metal/final/final.def $(PIN_WRITER)
+	tclsh $(PIN_WRITER) $< $@
+
+# The metal-only change keeps the narrow outline's pins exactly: the files agree below the line that
+# names their DEF.
+check-pins: $(TOP_PINS) $(NARROW_PINS) $(if $(METAL_OUTLINE),$(METAL_PINS))
 	@mkdir -p $(OWN)
 	@failed=0; \
 	tclsh $(PIN_COMPARE) $(TOP_PINS) $(NARROW_PINS) $(NARROW_STRIP_UM) | tee $(OWN)/pins.txt || failed=1; \
-	for pair in views/hau_top.pins:$(TOP_PINS) views/hau_top_narrow.pins:$(NARROW_PINS); do \
+	if [ -n "$(METAL_OUTLINE)" ]; then \
+	  if cmp -s <(tail -n +2 $(NARROW_PINS)) <(tail -n +2 $(METAL_PINS)); then \
+	    echo "The metal-only change keeps every pin of the narrow outline" | tee -a $(OWN)/pins.txt; \
+	  else echo "FAIL: the metal-only change's pins differ from the narrow outline's" | tee -a $(OWN)/pins.txt; failed=1; fi; \
+	fi; \
+	for pair in views/hau_top.pins:$(TOP_PINS) views/hau_top_narrow.pins:$(NARROW_PINS) \
+	    $(if $(METAL_OUTLINE),views/hau_top_metal.pins:$(METAL_PINS)); do \
 	  committed=$${pair%%:*}; built=$${pair#*:}; \
 	  if [ ! -f $$committed ]; then echo "$$committed is not committed"; failed=1; \
 	  elif ! cmp -s $$committed $$built; then echo "$$committed differs from $$built"; failed=1; fi; \
@@ -279,3 +320,48 @@ check-pins-bad: $(TOP_PINS) $(NARROW_PINS)
 	@grep -q "the PINS count line says 3, the section holds 2 pins" $(PINS_BAD)/count_short.txt \
 	  || { echo "The pin writer failed, but not on the pin count"; exit 1; }
 	@echo "The pin comparison refused the moved north pin, the swapped and the shifted east pin, and the pin writer each broken DEF, as they must"
+
+# Spare cell clusters of every routed level, against the plan and the places listed at placement
+.PHONY: spare-cells spare-cells-bad
+SPARES ?= $(OWN)/spares
+SPARE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+SPARE_LEFS := $(foreach vt,R L SL,$(SPARE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach size,128x64 64x64 32x46,$(SPARE_LEF_DIR)/fakeregfile_$(size).lef)
+SPARE_TOP_LEFS := $(SPARE_LEFS) $(BUILD)/hau_slice/views/hau_slice.lef
+SLICE_SPARES := $(BUILD)/hau_slice/reports/spare_cells.tsv
+TOP_SPARES := $(BUILD)/hau_top/reports/spare_cells.tsv
+
+# LEVEL, DEF, placed list, LEF files, report, and --eco for the metal-only change
+report_spares = python3 flow/report_spares.py --level $(1) --def $(2) --placed $(3) --plan flow/spare_cells.plan \
+  $(addprefix --lef ,$(4)) --out $(5) $(6)
+
+spare-cells:
+	@mkdir -p $(SPARES)
+	@failed=""; \
+	$(call report_spares,hau_slice,$(BUILD)/hau_slice/final/final.def,$(SLICE_SPARES),$(SPARE_LEFS),$(SPARES)/hau_slice.txt) \
+	  || failed="$$failed hau_slice"; \
+	$(foreach outline,$(TOP_OUTLINES) $(METAL_OUTLINE),$(call report_spares,$(outline),$(BUILD)/$(outline)/final/final.def,\
+	  $(TOP_SPARES),$(SPARE_TOP_LEFS),$(SPARES)/$(outline).txt,$(if $(filter hau_top_metal,$(outline)),--eco)) \
+	  || failed="$$failed $(outline)";) \
+	if [ -n "$$failed" ]; then echo "Spare cells failed:$$failed (reports in $(SPARES))"; exit 1; fi
+
+# The routed slice with one spare input off its tie net, and without one whole cluster
+spare-cells-bad:
+	@mkdir -p $(SPARES)/bad
+	python3 tests/cases/spare_open_input.py $(BUILD)/hau_slice/final/final.def $(SPARES)/bad/open_input.def \
+	  > $(SPARES)/bad/open_input.pin
+	@if $(call report_spares,hau_slice,$(SPARES)/bad/open_input.def,$(SLICE_SPARES),$(SPARE_LEFS),\
+	    $(SPARES)/bad/open_input.txt) > /dev/null; then \
+	  echo "The spare cell report passed a spare gate with an open input"; exit 1; fi
+	@grep -qx "FAIL open input: $$(cat $(SPARES)/bad/open_input.pin) is on no net" $(SPARES)/bad/open_input.txt \
+	  || { echo "The spare cell report failed, but not on the open input"; exit 1; }
+	python3 tests/cases/spare_drop_cluster.py $(BUILD)/hau_slice/final/final.def $(SPARES)/bad/drop_cluster.def \
+	  > $(SPARES)/bad/drop_cluster.name
+	@if $(call report_spares,hau_slice,$(SPARES)/bad/drop_cluster.def,$(SLICE_SPARES),$(SPARE_LEFS),\
+	    $(SPARES)/bad/drop_cluster.txt) > /dev/null; then \
+	  echo "The spare cell report passed a slice without one cluster"; exit 1; fi
+	@grep -qx "FAIL cluster $$(cat $(SPARES)/bad/drop_cluster.name): none of its [0-9]* cells is in the DEF" \
+	    $(SPARES)/bad/drop_cluster.txt \
+	  && grep -qE "^FAIL clusters: [0-9]+ in the DEF, the plan's grid gives [0-9]+$$" $(SPARES)/bad/drop_cluster.txt \
+	  || { echo "The spare cell report failed, but not on the missing cluster"; exit 1; }
+	@echo "The spare cell report refused the open spare input and the missing cluster, as it must"

@@ -36,6 +36,22 @@ edge moved with them, by 1.3 um on average and at most 3.9 um. The ECO's repair 
 hold margin of 3 ps on extracted wires, as the base's routed repair does. The run record
 "Narrow outline: ECO on the routed top" gives the details.
 
+The metal-only change
+---------------------
+
+``hau_top_metal`` is the narrow outline with one late change to the any-hit bins, made in the metal
+layers alone (``make metal-final``, built in ``build/hau_top_metal``). It is the layout that ships.
+Its base layers, pins, outline, clock tree and every layer from V4 up are the narrow outline's, and
+spare gates in the base layers carry the new logic. The change turns BIN_TIMEOUT into an idle
+timeout, as the interface specification sets out under Any-hit batches. Two things that the chip
+sees change with it:
+
+* A BIN_TIMEOUT write no longer leaves work already accepted under the old setting: an open bin
+  takes the new value at its next entry.
+* An any-hit can wait in a bin for up to 31 x (T - 1) + T core cycles at BIN_TIMEOUT = T, which is
+  2,017 cycles at the reset value of 64, where it waited at most T cycles before. A consumer that
+  waits for ``chit_anyhits`` any-hits of a result must allow for it.
+
 Hand-off views
 ==============
 

@@ -253,12 +253,30 @@ Any-hit batches
 ---------------
 
 Any-hits are collected in eight bins, each holding one shader record and up to 32 beats. A bin
-launches as one batch when it is full, when its timeout runs out (BIN_TIMEOUT core cycles after its
-first entry), or when it is closed to make room for a new shader. A batch is a run of 1 to 32
+launches as one batch when it is full, when its timeout runs out, or when it is closed to make room
+for a new shader. A batch is a run of 1 to 32
 beats with one ``ahit_shader`` and ``ahit_last`` on its final beat, and no beat of another batch
 comes between its first and last beat. The order of beats within a batch and of batches on the port
 is not specified, so a consumer must not depend on it. With coalescing disabled (CONTROL bit 2)
 every new any-hit is a batch of one.
+
+The timeout depends on the layout level:
+
+==========================================  ===============================================================
+Level                                       Timeout of an open bin
+==========================================  ===============================================================
+``hau_top``, ``hau_top_narrow``             BIN_TIMEOUT core cycles after the bin's first entry
+``hau_top_metal`` (the late change)         BIN_TIMEOUT core cycles after the bin's latest entry
+==========================================  ===============================================================
+
+With the late change the timeout is an idle timeout. Every any-hit written into a bin loads the
+bin's timer again with the current BIN_TIMEOUT (0 acts as 1), and two any-hits written into one bin
+in the same cycle load it once. A bin never closes on its timer in a cycle in which it takes an
+entry. So an any-hit that arrives exactly BIN_TIMEOUT cycles after the one before keeps the bin
+open, and with BIN_TIMEOUT at 1 or 0 a back-to-back stream of one shader fills its bin to 32. A bin
+that keeps taking entries fills within 32 of them, so progress still never depends on the timeout.
+The longest an any-hit can wait in a bin grows from T to 31 x (T - 1) + T core cycles for
+BIN_TIMEOUT = T, which is 2,017 cycles at the reset value of 64.
 
 Registers
 =========
@@ -273,7 +291,7 @@ ignored. Bits not listed read 0.
 Offset   Name                Access  Reset     Meaning
 =======  ==================  ======  ========  ======================================================
 0x000    CONTROL             RW      0x7       [0] intake enable, [1] request merging enable, [2] coalescing enable
-0x004    BIN_TIMEOUT         RW      0x40      [15:0] core cycles from a bin's first entry until it launches, 0 acts as 1
+0x004    BIN_TIMEOUT         RW      0x40      [15:0] core cycles from a bin's first entry (latest entry at ``hau_top_metal``) until it launches, 0 acts as 1
 0x100    CNT_CANDIDATES      RO      0         Beats with ``hit`` = 1 accepted on either candidate port
 0x104    CNT_REQUESTS        RO      0         Requests transferred on ``opreq``
 0x108    CNT_MERGES          RO      0         Lookups that merged into a pending entry
@@ -287,7 +305,8 @@ Offset   Name                Access  Reset     Meaning
 =======  ==================  ======  ========  ======================================================
 
 A register change takes effect between transfers, within 16 core cycles after the write response has
-been transferred. Work already accepted completes under the old setting. Clearing the intake enable
+been transferred. Work already accepted completes under the old setting, with one exception at
+``hau_top_metal``: an open bin takes the new BIN_TIMEOUT at its next entry. Clearing the intake enable
 makes both candidate readies fall and stay low. Clearing coalescing closes every open bin, which
 then launches as it stands, and every later any-hit is a batch of one. A lookup made while merging
 is being switched may see either setting.

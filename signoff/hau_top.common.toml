@@ -1,6 +1,5 @@
-# Modes, macros and exceptions of the top, shared by its base and narrow outlines
+# Modes, macros and exceptions of the top, shared by its outlines and the metal-only change
 
-design = "design.json"
 patience = 3
 
 [[mode]]

@@ -1,4 +1,5 @@
 include = ["signoff/hau_top.limits.toml", "signoff/hau_top.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/hau_top/synth/synth.v"

@@ -1,5 +1,6 @@
 # Narrow outline: the base's routed top less the east strip, as an ECO
 include = ["signoff/hau_top.limits.toml", "signoff/hau_top.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/hau_top/synth/synth.v"

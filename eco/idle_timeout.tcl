@@ -1,0 +1,154 @@
+# Idle timeout of the any-hit bins, wired from the spare cluster beside each bin's timer registers
+# (spare_c041 for bin 0 to spare_c048 for bin 7)
+#
+# The write into a bin is decoded once, by a gate with little input load, because its sources
+# arrive late. A buffer and an inverter of the decode drive the timer's select pins, which move
+# from the allocate net and its complement. A select pin on the input of a gate that fans out to
+# the whole timer word takes the decode itself, one gate earlier. The timer's expiry is gated by
+# the write in one gate, so that the late decode passes through two spare gates on its way to the
+# bin's state.
+#
+# Bins 1 and 5 have their decode terms only inverted, so their decode is an AND2 of the
+# complements, and their expiry takes the AND2 that bins 0 and 4 leave free. Bin 7's expiry has a
+# decode of its own, from the OR2 that bin 4 leaves free. Four layout buffers that fed only timer
+# select pins (rebuffer5730, rebuffer5734, rebuffer5737, rebuffer6990) lose their loads to the new
+# nets and stay in place with their inputs driven.
+
+# Bin 0
+eco_gate spare_c041_or20 {A _25364_ B _25365_ Y eco_bin0_write}
+eco_gate spare_c041_buf0 {A eco_bin0_write Y eco_bin0_written}
+eco_gate spare_c041_inv0 {A eco_bin0_write Y eco_bin0_not_written}
+eco_gate spare_c041_inv1 {A _29953_ Y eco_bin0_expiry_low}
+eco_gate spare_c041_nor20 {A eco_bin0_expiry_low B eco_bin0_write Y eco_bin0_expired}
+eco_move eco_bin0_expired {_52283_/B2}
+eco_move eco_bin0_written {
+  _51479_/B2 _51479_/B3 _51483_/B2 _51487_/C1 _51492_/C1 _51497_/B2 _51501_/B2 _51506_/A2
+  _51512_/B2 _51514_/C1 _51520_/B2 _51522_/C1 _51528_/A2 _51528_/A3 _51530_/C1 _51537_/A2
+  _51541_/C1 _51546_/A2
+}
+eco_move eco_bin0_not_written {
+  _51478_/A1 _51483_/A1 _51488_/B2 _51545_/C1 _51493_/C2 _51496_/C2 _51502_/B1 _51505_/C1
+  _51511_/C2 _51515_/B2 _51519_/C2 _51523_/B2 _51527_/C1 _51531_/C2 _51536_/C1 _51542_/A2
+}
+
+# Bin 1
+eco_gate spare_c042_and20 {A _25338_ B _25336_ Y eco_bin1_no_write}
+eco_gate spare_c042_inv0 {A eco_bin1_no_write Y eco_bin1_written}
+eco_gate spare_c042_buf0 {A eco_bin1_no_write Y eco_bin1_not_written}
+eco_gate spare_c041_and20 {A _29926_ B eco_bin1_no_write Y eco_bin1_expired}
+eco_move eco_bin1_expired {_52265_/A1}
+eco_move eco_bin1_written {
+  _51098_/A2 _51107_/A2 _51113_/B2 _51117_/C1 _51123_/B2 _51127_/C1 _51133_/A2 _51137_/C1
+  _51145_/B2 _51150_/B2 _51153_/C1 _51158_/C1 _51163_/C1 _51168_/C1 _51174_/A2 _51180_/A2
+}
+eco_move eco_bin1_not_written {
+  _51097_/A1 _51106_/C1 _51112_/C1 _51118_/B1 _51123_/A1 _51128_/B2 _51132_/C1 _51138_/B2
+  _51144_/C1 _51149_/C1 _51154_/B2 _51159_/B2 _51164_/B2 _51169_/B2 _51175_/A1 _51179_/C1
+}
+
+# Bin 2
+eco_gate spare_c043_or20 {A _25307_ B _25306_ Y eco_bin2_write}
+eco_gate spare_c043_buf0 {A eco_bin2_write Y eco_bin2_written}
+eco_gate spare_c043_inv0 {A eco_bin2_write Y eco_bin2_not_written}
+eco_gate spare_c043_inv1 {A _30035_ Y eco_bin2_expiry_low}
+eco_gate spare_c043_nor20 {A eco_bin2_expiry_low B eco_bin2_write Y eco_bin2_expired}
+eco_move eco_bin2_expired {_52372_/A1}
+eco_move eco_bin2_written {
+  _51620_/A2 _51626_/B2 _51630_/B2 _51635_/C1 _51640_/B2 _51643_/C1 _51648_/B2 _51654_/A1
+  _51657_/C1 _51663_/B2 _51665_/C1 _51672_/B2 _51675_/A2 _51681_/B2 _51686_/B2 _51686_/B3
+  _51690_/A2
+}
+eco_move eco_bin2_not_written {
+  _51619_/A1 _51625_/A1 _51631_/B1 _51636_/C2 _51639_/C1 _51644_/B2 _51647_/C1 _51653_/C1
+  _51658_/B2 _51662_/C1 _51666_/B2 _51671_/C1 _51674_/C1 _51682_/B2 _51685_/C2 _51689_/A1
+}
+
+# Bin 3
+eco_gate spare_c044_or20 {A _25278_ B _25276_ Y eco_bin3_write}
+eco_gate spare_c044_buf0 {A eco_bin3_write Y eco_bin3_written}
+eco_gate spare_c044_inv0 {A eco_bin3_write Y eco_bin3_not_written}
+eco_gate spare_c044_inv1 {A _29972_ Y eco_bin3_expiry_low}
+eco_gate spare_c044_nor20 {A eco_bin3_expiry_low B eco_bin3_write Y eco_bin3_expired}
+eco_move eco_bin3_expired {_52302_/B2}
+eco_move eco_bin3_write {remap6481/A}
+eco_move eco_bin3_written {
+  _51262_/B2 _51267_/B2 _51272_/B2 _51277_/B2 _51281_/B2 _51285_/C1 _51290_/B2 _51296_/B2
+  _51300_/A1 _51300_/B1 _51304_/B2 _51307_/C1 _51313_/C1 _51316_/C1 _51323_/B2 _51326_/C1
+  _51331_/A2
+}
+eco_move eco_bin3_not_written {
+  _51262_/A1 _51267_/A1 _51271_/C1 _51277_/A1 _51281_/A1 _51286_/B2 _51289_/C1 _51296_/A1
+  _51300_/C1 _51303_/C1 _51308_/B2 _51313_/A1 _51313_/B1 _51317_/B2 _51322_/C1 _51327_/B2
+  _51330_/C1
+}
+
+# Bin 4
+eco_gate spare_c045_buf0 {A _25250_ Y eco_bin4_written}
+eco_gate spare_c045_inv0 {A _25250_ Y eco_bin4_not_written}
+eco_gate spare_c045_inv1 {A _29907_ Y eco_bin4_expiry_low}
+eco_gate spare_c045_nor20 {A eco_bin4_expiry_low B _25250_ Y eco_bin4_expired}
+eco_move eco_bin4_expired {_52238_/A1}
+eco_move eco_bin4_written {
+  _51406_/A1 _51412_/B2 _51416_/B2 _51421_/C1 _51426_/B2 _51429_/C1 _51434_/B2 _51437_/C1
+  _51444_/B2 _51448_/B2 _51450_/C1 _51457_/B2 _51461_/B2 _51464_/C1 _51469_/B2 _51469_/B3
+  _51473_/A1
+}
+eco_move eco_bin4_not_written {
+  _51405_/A1 _51411_/A1 _51417_/A1 _51422_/C2 _51425_/C1 _51430_/B2 _51433_/C1 _51438_/B2
+  _51443_/C1 _51447_/C1 _51451_/B2 _51456_/C1 _51460_/C1 _51465_/B2 _51468_/C1 _51472_/A1
+}
+
+# Bin 5
+eco_gate spare_c046_and20 {A _25222_ B _25220_ Y eco_bin5_no_write}
+eco_gate spare_c046_inv0 {A eco_bin5_no_write Y eco_bin5_written}
+eco_gate spare_c046_buf0 {A eco_bin5_no_write Y eco_bin5_not_written}
+eco_gate spare_c045_and20 {A _30023_ B eco_bin5_no_write Y eco_bin5_expired}
+eco_move eco_bin5_expired {_52353_/D}
+eco_gate spare_c046_aoi210 {B eco_bin5_no_write Y eco_bin5_written_fast}
+eco_move eco_bin5_written_fast {_51182_/A}
+eco_move eco_bin5_written {
+  _51184_/A2 _51191_/A2 _51197_/B2 _51200_/C1 _51205_/B2 _51208_/C1 _51213_/B2 _51216_/C1
+  _51223_/B2 _51226_/A2 _51232_/B2 _51236_/C1 _51242_/B2 _51246_/B2 _51252_/A2 _51252_/A3
+  _51256_/A2
+}
+eco_move eco_bin5_not_written {
+  _51183_/A1 _51190_/C1 _51196_/C1 _51201_/B2 _51204_/C1 _51209_/B2 _51212_/C1 _51217_/B2
+  _51222_/C1 _51225_/C1 _51232_/A1 _51237_/B2 _51241_/C1 _51247_/B2 _51251_/C1 _51255_/A1
+}
+
+# Bin 6
+eco_gate spare_c047_or20 {A _25189_ B _25188_ Y eco_bin6_write}
+eco_gate spare_c047_buf0 {A eco_bin6_write Y eco_bin6_written}
+eco_gate spare_c047_inv0 {A eco_bin6_write Y eco_bin6_not_written}
+eco_gate spare_c047_inv1 {A _30062_ Y eco_bin6_expiry_low}
+eco_gate spare_c047_nor20 {A eco_bin6_expiry_low B eco_bin6_write Y eco_bin6_expired}
+eco_move eco_bin6_expired {_52392_/B2}
+eco_move eco_bin6_write {remap7053/A}
+eco_move eco_bin6_written {
+  _51599_/C2 _51549_/A2 _51556_/C1 _51562_/B2 _51565_/C1 _51570_/B2 _51573_/C1 _51578_/B2
+  _51583_/B2 _51585_/C1 _51591_/B2 _51593_/C1 _51601_/C1 _51608_/B2 _51611_/C1 _51616_/A2
+}
+eco_move eco_bin6_not_written {
+  _51548_/A1 _51557_/C2 _51561_/C1 _51566_/B1 _51569_/C1 _51574_/C2 _51577_/C1 _51582_/C1
+  _51586_/A1 _51590_/C1 _51594_/A1 _51598_/C1 _51602_/B2 _51607_/C1 _51612_/B2 _51615_/C1
+}
+
+# Bin 7
+eco_gate spare_c048_or20 {A _25156_ B _25153_ Y eco_bin7_write}
+eco_gate spare_c048_buf0 {A eco_bin7_write Y eco_bin7_written}
+eco_gate spare_c048_inv0 {A eco_bin7_write Y eco_bin7_not_written}
+eco_gate spare_c048_inv1 {A _29998_ Y eco_bin7_expiry_low}
+eco_gate spare_c045_or20 {A _25156_ B _25153_ Y eco_bin7_write_state}
+eco_gate spare_c048_nor20 {A eco_bin7_expiry_low B eco_bin7_write_state Y eco_bin7_expired}
+eco_move eco_bin7_expired {_52329_/A1}
+eco_move eco_bin7_write {_51333_/B}
+eco_gate spare_c048_aoi210 {B eco_bin7_write Y eco_bin7_not_written_fast}
+eco_move eco_bin7_not_written_fast {remap6505/B}
+eco_move eco_bin7_written {
+  _51383_/C1 _51335_/A2 _51341_/C1 _51346_/B2 _51349_/C1 _51354_/B2 _51357_/C1 _51362_/B2
+  _51365_/C1 _51372_/B2 _51375_/B2 _51380_/B2 _51390_/B2 _51394_/B2 _51397_/C1 _51402_/A2
+}
+eco_move eco_bin7_not_written {
+  _51334_/A1 _51342_/B2 _51345_/C1 _51350_/B3 _51353_/C1 _51358_/B2 _51361_/C1 _51366_/B3
+  _51371_/C1 _51374_/C1 _51379_/C1 _51384_/B3 _51389_/C1 _51393_/C1 _51398_/B2 _51401_/C1
+}
