@@ -77,6 +77,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source $::env(METAL_CHANGE)
 
+# Every changed net is routed again, on the change's layers alone. The router takes the other nets
+# as they are, though it may move a neighbour to make way.
 set routed {}
 dict for {name net} $::eco_nets {
   if { [$net getWire] ne "NULL" } {

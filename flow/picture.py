@@ -1,4 +1,4 @@
-# Picture of a placed or routed level by kind of cell: klayout -zz -r flow/picture.py -rd def=... -rd png=... [-rd extra="LEF ..."] [-rd supply=off] [-rd congestion=RPT] [-rd width=...]
+# Picture of a placed or routed level by kind of cell: klayout -zz -r flow/picture.py -rd def=... -rd png=... [-rd extra="LEF ..."] [-rd supply=off] [-rd congestion=RPT] [-rd changes=TXT] [-rd width=...]
 import re
 import klayout.db as db
 import klayout.lay as lay
@@ -43,6 +43,8 @@ die = next(source_top.shapes(outline_layer).each()).dbbox()
 styles = [
     ("congestion", 0x000000, 0x000000, "none", 3),
     ("label", 0x1f2430, 0x1f2430, "solid", 0),
+    ("spare in use", 0xe7298a, 0x000000, "solid", 1),
+    ("spare", 0x17becf, 0x0b5f6a, "solid", 0),
     ("trunk buffer", 0xd7191c, 0x000000, "solid", 1),
     ("trunk", 0xd7191c, 0xd7191c, "solid", 3),
     ("channel", 0xe08214, 0xe08214, "hatch", 2),
@@ -100,6 +102,16 @@ def at_least(box, size):
 # Cells by kind: the clock trunk is the clock port's net and the clk_*_buffer and clk_*_delay_N
 # cells after it, whose nets are named after them; the register gates' leaf drivers are tree cells
 physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+spare = re.compile(r"^spare_c\d+_")
+
+# Spares that a metal-only change took into use, from its list of changed pins
+used_spares = set()
+if globals().get("changes"):
+    for line in open(changes):
+        pin = line.split("\t")[0]
+        if spare.match(pin):
+            used_spares.add(pin.rsplit("/", 1)[0])
+
 register = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL)")
 trunk_cell = re.compile(r"^clk_\w+_(buffer|delay_\d+)$")
 trunk_net = re.compile(r"^clk(_\w+_(buffer|delay_\d+)_out|_u_slice\d)?$")
@@ -107,6 +119,7 @@ tree_cell = re.compile(r"^(clkbuf_|clkload|clk_gate\d+_leaf)")
 block_boxes = []
 register_file_boxes = []
 trunk_buffers = []
+spare_boxes = []
 for instance in source_top.each_inst():
     master = instance.cell.name
     if master.startswith("VIA") or physical.match(master):
@@ -119,6 +132,8 @@ for instance in source_top.each_inst():
     elif master in register_files:
         register_file_boxes.append((name, master, box))
         draw("register file", box)
+    elif spare.match(name):
+        spare_boxes.append((name in used_spares, box))
     elif trunk_cell.match(name):
         trunk_buffers.append(box)
     elif tree_cell.match(name) or master.startswith("ICG"):
@@ -130,6 +145,8 @@ for instance in source_top.each_inst():
 
 for box in trunk_buffers:
     draw("trunk buffer", at_least(box, text_height * 0.9))
+for in_use, box in spare_boxes:
+    draw("spare in use" if in_use else "spare", at_least(box, text_height * (0.6 if in_use else 0.35)))
 
 for name, master, box in block_boxes:
     write(name, box.center().x, box.center().y + text_height * 0.9, centred=True)
@@ -202,6 +219,8 @@ legend = [
     ("block", "hardened blocks"),
     ("supply", "supply stripes"),
     ("register file", "register files (fakeregfile)"),
+    ("spare", "spare cells"),
+    ("spare in use", "spare cells of the metal-only change"),
     ("channel", "row and column channels"),
     ("blockage", "placement blockages"),
     ("congestion", "congested gcells (global route)"),
