@@ -612,7 +612,7 @@ metal-final: $(METAL_RESULTS)/6_1_fill.odb
 
 picture-metal:
 	klayout -zz -r flow/picture.py -rd def=$(METAL_FINAL)/final.def -rd png=$(METAL_FINAL)/final.png \
-	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off
+	  -rd extra="$(abspath $(SLICE_VIEWS))/hau_slice.lef" -rd supply=off -rd changes=$(METAL)/reports/metal_changes.txt
 
 picture-narrow:
 	klayout -zz -r flow/picture.py -rd def=$(NARROW_FINAL)/final.def -rd png=$(NARROW_FINAL)/final.png \
