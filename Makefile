@@ -100,9 +100,11 @@ OWN := $(BUILD)/own
 SLICE_NETLIST := $(BUILD)/hau_slice/final/final.v
 last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/place/placed.v $(BUILD)/$(1)/synth/synth.v) $(BUILD)/$(1)/final/final.v)
 
-# Outlines of the top whose layout the checks read: the base, and the narrow outline as soon as any
-# of its final files exists, so that a missing one fails rather than drops the outline
-TOP_OUTLINES ?= hau_top $(if $(wildcard $(BUILD)/hau_top_narrow/final/final.*),hau_top_narrow)
+# Outlines of the top whose layout the checks read: the base, and the narrow outline and the metal-only
+# change as soon as any of their final files exists, so that a missing one fails rather than drops
+# the outline
+TOP_OUTLINES ?= hau_top $(if $(wildcard $(BUILD)/hau_top_narrow/final/final.*),hau_top_narrow) \
+  $(if $(wildcard $(BUILD)/hau_top_metal/final/final.*),hau_top_metal)
 
 .PHONY: check-own check-own-bad check-reset check-vt check-scan check-scan-slice \
   check-scan-top check-reset-bad check-vt-bad check-scan-bad check-ir-split check-ir-split-bad \
@@ -340,7 +342,7 @@ spare-cells:
 	@failed=""; \
 	$(call report_spares,hau_slice,$(BUILD)/hau_slice/final/final.def,$(SLICE_SPARES),$(SPARE_LEFS),$(SPARES)/hau_slice.txt) \
 	  || failed="$$failed hau_slice"; \
-	$(foreach outline,$(TOP_OUTLINES) $(METAL_OUTLINE),$(call report_spares,$(outline),$(BUILD)/$(outline)/final/final.def,\
+	$(foreach outline,$(TOP_OUTLINES),$(call report_spares,$(outline),$(BUILD)/$(outline)/final/final.def,\
 	  $(TOP_SPARES),$(SPARE_TOP_LEFS),$(SPARES)/$(outline).txt,$(if $(filter hau_top_metal,$(outline)),--eco)) \
 	  || failed="$$failed $(outline)";) \
 	if [ -n "$$failed" ]; then echo "Spare cells failed:$$failed (reports in $(SPARES))"; exit 1; fi

@@ -9,10 +9,12 @@
 # bin's state.
 #
 # Bins 1 and 5 have their decode terms only inverted, so their decode is an AND2 of the
-# complements, and their expiry takes the AND2 that bins 0 and 4 leave free. Bin 7's expiry has a
-# decode of its own, from the OR2 that bin 4 leaves free. Four layout buffers that fed only timer
-# select pins (rebuffer5730, rebuffer5734, rebuffer5737, rebuffer6990) lose their loads to the new
-# nets and stay in place with their inputs driven.
+# complements, and their expiry takes an AND2 that another bin leaves free. Where the decode's
+# loads made a bin's state path late, the expiry has a decode of its own: bin 1 from a second AND2,
+# bin 2 from its AOI21 with one input tied high (a NOR2), bin 7 from the OR2 that bin 4 leaves
+# free. Four layout buffers that fed only timer select pins (rebuffer5730, rebuffer5734,
+# rebuffer5737, rebuffer6990) lose their loads to the new nets and stay in place with their inputs
+# driven.
 
 # Bin 0
 eco_gate spare_c041_or20 {A _25364_ B _25365_ Y eco_bin0_write}
@@ -35,7 +37,8 @@ eco_move eco_bin0_not_written {
 eco_gate spare_c042_and20 {A _25338_ B _25336_ Y eco_bin1_no_write}
 eco_gate spare_c042_inv0 {A eco_bin1_no_write Y eco_bin1_written}
 eco_gate spare_c042_buf0 {A eco_bin1_no_write Y eco_bin1_not_written}
-eco_gate spare_c041_and20 {A _29926_ B eco_bin1_no_write Y eco_bin1_expired}
+eco_gate spare_c041_and20 {A _25338_ B _25336_ Y eco_bin1_no_write_state}
+eco_gate spare_c044_and20 {A _29926_ B eco_bin1_no_write_state Y eco_bin1_expired}
 eco_move eco_bin1_expired {_52265_/A1}
 eco_move eco_bin1_written {
   _51098_/A2 _51107_/A2 _51113_/B2 _51117_/C1 _51123_/B2 _51127_/C1 _51133_/A2 _51137_/C1
@@ -50,8 +53,8 @@ eco_move eco_bin1_not_written {
 eco_gate spare_c043_or20 {A _25307_ B _25306_ Y eco_bin2_write}
 eco_gate spare_c043_buf0 {A eco_bin2_write Y eco_bin2_written}
 eco_gate spare_c043_inv0 {A eco_bin2_write Y eco_bin2_not_written}
-eco_gate spare_c043_inv1 {A _30035_ Y eco_bin2_expiry_low}
-eco_gate spare_c043_nor20 {A eco_bin2_expiry_low B eco_bin2_write Y eco_bin2_expired}
+eco_gate spare_c043_aoi210 {A1 _25307_ A2 spare_c043_high B _25306_ Y eco_bin2_no_write_state}
+eco_gate spare_c043_and20 {A _30035_ B eco_bin2_no_write_state Y eco_bin2_expired}
 eco_move eco_bin2_expired {_52372_/A1}
 eco_move eco_bin2_written {
   _51620_/A2 _51626_/B2 _51630_/B2 _51635_/C1 _51640_/B2 _51643_/C1 _51648_/B2 _51654_/A1

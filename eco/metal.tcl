@@ -1,6 +1,6 @@
 # Metal-only change on the narrow outline's final database: spare gates rewired as the change's
-# script gives, and the nets whose pins changed routed again on M2 to M4, so that no cell moves and
-# M5 and every layer above it stay as they are
+# script gives. No cell moves. A net that loses a pin loses the wire branch to it on M1 to M4 only,
+# and the nets that gain a pin are routed on M2 to M4.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -10,21 +10,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Connection changes, each recorded with the nets that it touches
-set ::eco_nets [dict create]
-set ::eco_changes {}
+# Connection changes of the change's script, read first and made in two steps
+set ::eco_plan {}
 
-proc eco_net { name } {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create $block $name]
+proc eco_gate { inst connections } {
+  foreach {pin net} $connections {
+    lappend ::eco_plan [list $inst/$pin $net]
   }
-  dict set ::eco_nets $name $net
-  return $net
 }
 
-proc eco_connect { pin net_name } {
+proc eco_move { net_name pins } {
+  foreach pin $pins {
+    lappend ::eco_plan [list $pin $net_name]
+  }
+}
+
+proc eco_iterm { pin } {
   set block [ord::get_db_block]
   if { ![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name] } {
     utl::error FLW 921 "No instance and pin in $pin."
@@ -40,55 +41,83 @@ proc eco_connect { pin net_name } {
   if { $iterm eq "NULL" } {
     utl::error FLW 923 "No pin $pin_name on $inst_name."
   }
-  set net [eco_net $net_name]
+  return $iterm
+}
+
+proc box_list { box } {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+source $::env(METAL_CHANGE)
+
+source [file join [file dirname [info script]] wire_cut.tcl]
+
+# First step: every moved pin leaves its net, and that net's wire loses the branch that led to the
+# pin, cut on the change's layers only. Its other wires stay as they are, upper layers included.
+set ::eco_changes {}
+set cut_boxes [dict create]
+set cut_count 0
+foreach change $::eco_plan {
+  lassign $change pin net_name
+  set iterm [eco_iterm $pin]
+  set inst [$iterm getInst]
   set old [$iterm getNet]
   set old_name "-"
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
   if { $old ne "NULL" } {
     set old_name [$old getName]
-    dict set ::eco_nets $old_name $old
+    if { [$old getWire] ne "NULL" } {
+      dict lappend cut_boxes $old_name [box_list [$iterm getBBox]]
+    }
+    set held [$inst isDoNotTouch]
     set old_held [$old isDoNotTouch]
+    $inst setDoNotTouch 0
     $old setDoNotTouch 0
     $iterm disconnect
     $old setDoNotTouch $old_held
+    $inst setDoNotTouch $held
   }
-  $iterm connect $net
-  $inst setDoNotTouch $held
   lappend ::eco_changes [list $pin $old_name $net_name]
 }
-
-# A spare gate taken into use: its pins and their nets, the output last
-proc eco_gate { inst connections } {
-  foreach {pin net} $connections {
-    eco_connect $inst/$pin $net
+set cut_layers [split $::env(METAL_CUT_LAYERS)]
+dict for {name boxes} $cut_boxes {
+  set net [$block findNet $name]
+  set keep {}
+  foreach iterm [$net getITerms] {
+    lappend keep [box_list [$iterm getBBox]]
   }
-}
-
-# Loads moved from one net to another, each given as instance/pin
-proc eco_move { net_name pins } {
-  foreach pin $pins {
-    eco_connect $pin $net_name
+  foreach bterm [$net getBTerms] {
+    lappend keep [box_list [$bterm getBBox]]
   }
+  lassign [prune_edges [wire_edges [$net getWire]] $keep $boxes $cut_layers] edges removed
+  write_edges $net $edges
+  incr cut_count $removed
 }
+puts "Wire pieces cut: $cut_count on [dict size $cut_boxes] nets"
 
-# Routing layers as in the flow, then the change in one incremental session
+# Second step: the pins join their new nets in one incremental session, and only the nets that
+# gain a pin are routed, on the change's layers, from what is left of their wires
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-source $::env(METAL_CHANGE)
-
-# Every changed net is routed again, on the change's layers alone. The router takes the other nets
-# as they are, though it may move a neighbour to make way.
-set routed {}
-dict for {name net} $::eco_nets {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+set routed [dict create]
+foreach change $::eco_plan {
+  lassign $change pin net_name
+  set iterm [eco_iterm $pin]
+  set inst [$iterm getInst]
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $net_name]
   }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 0 } {
-    lappend routed $net
-  }
+  set held [$inst isDoNotTouch]
+  set net_held [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $net_held
+  $inst setDoNotTouch $held
+  dict set routed $net_name $net
 }
-set_net_routing -layers $::env(METAL_LAYERS) [lmap net $routed { $net getName }]
+set_net_routing -layers $::env(METAL_LAYERS) [dict keys $routed]
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/metal_congestion.rpt
 set seed {}
 if { [env_var_exists_and_non_empty OR_SEED] } {
@@ -103,7 +132,7 @@ foreach change $::eco_changes {
 }
 close $report
 puts "Pins connected again: [llength $::eco_changes]"
-puts "Nets routed again: [llength $routed]"
+puts "Nets routed again: [dict size $routed]"
 
 # Timing of the change on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
