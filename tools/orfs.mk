@@ -195,7 +195,7 @@ picture-top:
 # scratch: on the base's placed database, and on the final database of each outline, whose signal
 # wires and fillers are left out. The narrow outline's global route puts its east region where the
 # base had it.
-channel_runs = hau_top:place $(foreach outline,$(TOP_OUTLINES),$(outline):final)
+channel_runs = hau_top:place $(foreach outline,$(filter-out hau_top_metal,$(TOP_OUTLINES)),$(outline):final)
 channel_out = $(BUILD)/$(1)/$(if $(filter place,$(2)),place,channel)
 channel_def = $(if $(filter place,$(2)),$(BUILD)/$(1)/place/placed.def,$(BUILD)/$(1)/final/final.def)
 channel_session = $(if $(filter hau_top,$(1)),$(call orfs,hau_top),$(orfs_narrow) EAST_STRIP_UM=$(NARROW_STRIP_UM)) \
@@ -423,9 +423,10 @@ check-flat-bad:
 
 # Views of each routed top outline for the chip, one corner a session as for the slice, and the
 # hand-off set of both outlines and the slice
-.PHONY: views-top views-narrow handoff
+.PHONY: views-top views-narrow views-metal handoff
 TOP_VIEWS = $(BUILD)/hau_top/views
 NARROW_VIEWS = $(BUILD)/hau_top_narrow/views
+METAL_VIEWS = $(BUILD)/hau_top_metal/views
 HANDOFF = $(BUILD)/handoff
 
 # Timing views and abstract of one top outline: its flow call and its views folder. Each session
@@ -449,6 +450,9 @@ views-top: final-top
 views-narrow: narrow-final
 	$(call top_views,$(orfs_narrow),$(NARROW_VIEWS))
 
+views-metal: metal-final
+	$(call top_views,$(orfs_metal),$(METAL_VIEWS))
+
 # Hand-off set of one top outline: database, GDS, abstract, Liberty and parasitics for each
 # corner, netlist, constraints of each mode and the pin file
 define top_handoff
@@ -463,10 +467,11 @@ define top_handoff
 	cp constraints/hau_top.func.sdc constraints/hau_top.shift.sdc $(HANDOFF)/$(1)/
 endef
 
-handoff: views-top views-narrow views-slice $(TOP_PINS) $(NARROW_PINS)
+handoff: views-top views-narrow views-metal views-slice $(TOP_PINS) $(NARROW_PINS) $(METAL_PINS)
 	@rm -rf $(HANDOFF)
 	$(call top_handoff,hau_top,$(BUILD)/hau_top)
 	$(call top_handoff,hau_top_narrow,$(BUILD)/hau_top_narrow)
+	$(call top_handoff,hau_top_metal,$(BUILD)/hau_top_metal)
 	@mkdir -p $(HANDOFF)/hau_slice
 	cp $(SLICE_FINAL)/final.gds $(HANDOFF)/hau_slice/hau_slice.gds
 	cp $(SLICE_FINAL)/final.v $(HANDOFF)/hau_slice/hau_slice.v
@@ -586,11 +591,12 @@ orfs_metal = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(abspath $(METAL))/reports \
   RESULTS_DIR=$(METAL_RESULTS) \
   METAL_BASE_RESULTS=$(NARROW_RESULTS) METAL_CHANGE=$(abspath eco/idle_timeout.tcl) METAL_LAYERS=M2-M4 \
+  METAL_CUT_LAYERS="M1 M2 M3 M4" \
   -o $(METAL_RESULTS)/1_2_yosys.v -o $(METAL_RESULTS)/1_2_yosys.sdc
 
 $(METAL)/stamps/metal: FORCE
 	@test -f $(NARROW_RESULTS)/6_final.odb || { echo "The narrow outline has no final database: run make narrow-final first"; exit 1; }
-	$(call content_stamp,eco/metal.tcl eco/idle_timeout.tcl flow/hau_top/fastroute.tcl $(NARROW_RESULTS)/6_final.odb,true)
+	$(call content_stamp,eco/metal.tcl eco/wire_cut.tcl eco/idle_timeout.tcl flow/hau_top/fastroute.tcl $(NARROW_RESULTS)/6_final.odb,true)
 
 $(METAL_RESULTS)/6_1_fill.odb: $(METAL)/stamps/metal
 	@mkdir -p $(METAL_RESULTS)
@@ -598,7 +604,7 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL)/stamps/metal
 	cp $(NARROW_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
 	$(orfs_metal) run RUN_SCRIPT=$(abspath eco/metal.tcl) RUN_LOG_NAME_STEM=eco_metal > /dev/null \
 	  && test -f $@ || { echo "The metal-only ECO failed (see $(METAL)/logs/eco_metal.log)"; exit 1; }
-	@grep -h -E "^Pins connected|^Nets routed|^worst slack|^tns" $(METAL)/logs/eco_metal.log
+	@grep -h -E "^Wire pieces|^Pins connected|^Nets routed|^worst slack|^tns" $(METAL)/logs/eco_metal.log
 
 metal-eco: $(METAL_RESULTS)/6_1_fill.odb
 
