@@ -265,3 +265,124 @@ names the run that closes each.
      - the flow's group report; ``make clock-groups`` and ``make clock-groups-bad``; the sign-off's
        port skew in the release record
      - closed: see the release 1.2 record
+
+Spare cell and metal-only change review
+=======================================
+
+The plan of release 1.3, spare cells in every level and one late change made in the metal layers
+alone, was read against the requirements, the released project, the sign-off command's notes and
+the library before the work began. Findings S1 to S11 come from that reading. The status column
+names the run, all of them in the release 1.3 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Spares named under ``[frozen] except``. A rewiring of spare gates changes no cell's master
+       or place, no clock-tree cell, no pin and nothing on M5 and up, so no change carries a
+       spare's name, and an entry that matches no change fails the frozen check.
+     - serious
+     - ``except`` stays empty unless a kept item reports a spare.
+     - ``hau_top_metal``'s frozen check in the release run
+     - closed: ``except`` is empty and no kept item reports a spare; the check's layer items stay
+       open (S12)
+   * - S2
+     - The metal level inherits ``design = "design.json"`` from the common file, so its rtl check
+       would prove the ECO netlist against the first-entry RTL, and its bench, gate-level,
+       coverage and mutant checks would run the old tests. An including file cannot set it again.
+     - serious
+     - ``design`` moves into each level's own file, and ``hau_top_metal`` names a design file that
+       make writes from ``eco/`` with the patched RTL and bench.
+     - ``hau_top_metal``'s rtl, bench and gate-level checks
+     - closed: they run ``+test=idle`` on the patched design
+   * - S3
+     - Spare scan flops tied off or left off the chains fail the placed check of unclocked
+       registers and the scan check.
+     - serious
+     - Spares go in before the stitch, each flop on the core clock with its scan enable on
+       ``scan_en`` and D tied, and the stitch chains it.
+     - CI's placement run, ``make check-scan``
+     - closed: 22 spare flops in the slice and 29 in the top shift with their chains
+   * - S4
+     - Only the timer's load condition changed. The expiry still closes an open bin in the cycle
+       that it takes an entry, so an entry exactly 64 cycles after the last launches the bin, and
+       at BIN_TIMEOUT 0 or 1 a stream of one shader launches in batches of about four.
+     - serious
+     - The bin closes on its timer only in a cycle with no write into it, with tests for an entry
+       exactly BIN_TIMEOUT after the last and for back-to-back streams at 1 and 0.
+     - ``+test=idle`` on the patched RTL and the ECO netlist
+     - closed: the cases fail on the frozen RTL and pass on the patched one
+   * - S5
+     - Spare pitch from wire delay alone. The reload select feeds 16 timer bits, about 11 fF with
+       its wire, which an x1 spare NOR2 drives in about 84 ps at SS, and a metal-only change can
+       neither resize nor buffer.
+     - serious
+     - The touched paths' slack is read on the narrow outline first, the mix has x2 gates and a
+       strong buffer, and each bin has a cluster beside its timer.
+     - the plan's spare cell section, ``make spare-cells``, ``hau_top_metal``'s setup at SS
+     - closed: setup slack at SS is positive at ``hau_top_metal``
+   * - S6
+     - No recorded figures for the new level, and spares move the others', so the release run's
+       record check fails.
+     - minor
+     - ``--record`` at each level after the rebuild and after the ECO, committed before the
+       release run.
+     - the release run's record check
+     - closed
+   * - S7
+     - The slice's 2,075 hold buffers is a measured count with no room for a new placement.
+     - minor
+     - The slice's bar is 2,200, and the record gives the change.
+     - ``make hold-buffers``
+     - open: 2,361 in the slice with spares (S13)
+   * - S8
+     - A script that checks the ECO mapping would repeat the sign-off's ``equiv`` and ``frozen``.
+     - minor
+     - The patch is a committed script of connection changes, proved by the sign-off alone.
+     - ``hau_top_metal``'s equiv and frozen checks
+     - closed
+   * - S9
+     - Two interface statements turn false: work accepted no longer completes under the old setting
+       in an open bin, and an any-hit can wait 2,017 cycles at the reset value instead of 64.
+     - minor
+     - Both are stated in the interface and integration documents.
+     - document reading
+     - closed
+   * - S10
+     - The narrow outline's pins file names its source DEF in its first line, so reusing it at the
+       metal level fails or checks nothing.
+     - minor
+     - A committed pins file of the metal level, compared by ``make check-pins``.
+     - ``make check-pins``, ``[[rebuilt]]``
+     - closed
+   * - S11
+     - ``make spare-cells`` would fail the ECO level, where the used spares are no longer tied and
+       the reach at the coalescer grows.
+     - minor
+     - The reach bar holds at the base levels, and at ``hau_top_metal`` the report lists used
+       spares.
+     - ``make spare-cells`` at each level
+     - closed
+   * - S12
+     - Found in the work: a net that loses a pin to the change had its wire routed anew, which
+       took its trunk above M4 with it (18 nets changed from V4 to M7).
+     - serious
+     - Only the branch to the lost pin is cut, on M1 to M4, and only the nets that gain a pin are
+       routed. Nine nets still lose the dead ends above M4 that the router trims.
+     - ``hau_top_metal``'s frozen check
+     - open, in the pending list
+   * - S13
+     - Found in the work: the slice's hold buffers move by hundreds with any change of placement
+       (2,075 in release 1.2, 2,361 with spares, 2,821 in a trial with the spare gates but no
+       spare flops).
+     - minor
+     - None yet: the count follows the clock tree and the chains' order, not the spares.
+     - ``make hold-buffers``
+     - open

@@ -41,8 +41,9 @@ The metal-only change
 
 ``hau_top_metal`` is the narrow outline with one late change to the any-hit bins, made in the metal
 layers alone (``make metal-final``, built in ``build/hau_top_metal``). It is the layout that ships.
-Its base layers, pins, outline, clock tree and every layer from V4 up are the narrow outline's, and
-spare gates in the base layers carry the new logic. The change turns BIN_TIMEOUT into an idle
+Its base layers, pins, outline and clock tree are the narrow outline's, and spare gates in the base
+layers carry the new logic. The masks from V4 up are not yet held: nine nets that lose pins to the
+change also lose the dead ends of their wires above M4, as the release record sets out. The change turns BIN_TIMEOUT into an idle
 timeout, as the interface specification sets out under Any-hit batches. Two things that the chip
 sees change with it:
 

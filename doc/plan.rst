@@ -802,12 +802,13 @@ timeout. Make applies both to copies and synthesizes the patched RTL, whose netl
 equivalence check compares with the ECO's.
 
 The ECO starts from the narrow outline's final database and changes connections only. Per bin it
-takes a spare OR2 (NAND2 where the decode terms exist only inverted) for the write into the bin,
-a NOR2 or AND2 for its complement, and an AND2 that gates the timer's expiry with it, and moves the
-timer's select pins from the allocate net to the new nets. The changed nets are routed on M2 to M4.
-No cell is added, moved or resized, and M5 and every layer above it, with the vias from V4 up, stay
-as they are. The sign-off's frozen check holds the base layers, the pins, the outline and the clock
-tree to the narrow outline's.
+decodes the write into the bin in one spare gate (an OR2, or an AND2 of the complements where the
+decode terms exist only inverted), drives the timer's select pins from a spare buffer and inverter
+of it, and gates the timer's expiry with it in a NOR2 or AND2. A net that loses a pin loses only the
+wire branch that led to it, cut on M1 to M4, and the nets that gain a pin are routed on M2 to M4. No
+cell is added, moved or resized. The plan is that M5 and every layer above it, with the vias from
+V4 up, stay as they are. The sign-off's frozen check holds the base layers, the pins, the outline,
+the clock tree and those layers to the narrow outline's.
 
 Status
 ======
