@@ -35,10 +35,10 @@ def read_drops(path, name, layout):
     if report.get("name") != name:
         problems.append(f"{name}: {path} is the report of {report.get('name')!r}")
 
-    # Only a full run counts, and a failing full run still holds a complete drop analysis
+    # Only a full run counts, and a failing or open full run still holds a complete drop analysis
     if report.get("not_run") != []:
         problems.append(f"{name}: not a full run, not run: {' '.join(report.get('not_run') or ['(no list)'])}")
-    if report.get("verdict") not in ("PASS", "FAIL"):
+    if report.get("verdict") not in ("PASS", "FAIL", "OPEN"):
         problems.append(f"{name}: verdict {report.get('verdict')!r} is not that of a full run")
 
     # The report must be of the layout on disk
