@@ -2,10 +2,11 @@
 Kokand-HAU history
 ==================
 
-Kokand-HAU has had four releases. Each one is a commit of main from which
-``make signoff SIGNOFF_FLAGS=--release``, run in a fresh clone with an empty build folder, rebuilt
-the slice, the base top and the narrow outline to GDS, and which the sign-off passed at every level.
-The README gives the current release with its targets.
+Kokand-HAU has had five releases. Each one is a commit of main from which ``make signoff``, run in
+a fresh clone with an empty build folder, rebuilt every level to GDS. Releases 1.0 to 1.2 ran it
+with ``SIGNOFF_FLAGS=--release`` and passed at every level. Release 1.3 ran it without, because its
+metal-only change has one open item, the held masks. The README gives the current release with its
+targets.
 
 Releases
 ========
@@ -17,6 +18,14 @@ Releases
    * - Release
      - Commit
      - What changed
+   * - 1.3
+     - bd13743
+     - Spare cell clusters in the base layers of every level, and the any-hit bins' idle timeout
+       made in the metal layers of the narrow outline as the level ``hau_top_metal``, from 41
+       spares. SIGNOFF PASS at the slice, the base top and the narrow outline, SIGNOFF OPEN at
+       ``hau_top_metal`` (masks from V4 up change on nine nets). The run's IR split check refused the
+       OPEN report and was fixed in b869a5d. Record:
+       `Release 1.3: spare cells and a metal-only change <../runs/2026-12-26-release-1.3.rst>`_.
    * - 1.2
      - 8a78627
      - The top's clock is distributed by groups of sinks, each with a root fed from the nearest

@@ -10,23 +10,25 @@ plan. This note lists what a chip integrator needs to place and connect the bloc
 Outlines
 ========
 
-The block comes in two outlines with the same logic, both signed off. The base is a 2:1 rectangle.
+The block comes in two outlines, and the narrow one in two versions. The base is a 2:1 rectangle.
 The narrow outline drops a strip of 43.2 um along the east edge, which is a tenth of the base width
-(42.984 um) rounded up to the 1.08 um die grid. The integrator takes the narrow one if the east
-neighbour's growth is approved, and the base otherwise.
+(42.984 um) rounded up to the 1.08 um die grid. ``hau_top_metal`` is the narrow outline with the
+late change to the any-hit bins made in its metal layers, and it is the layout that ships. The
+base and the narrow outline are signed off, and ``hau_top_metal`` is signed off but for its held
+masks (see below).
 
-=============================  ==================  ==================
-Figure                         Base                Narrow
-=============================  ==================  ==================
-Die (um)                       429.84 x 214.92     386.64 x 214.92
-Die area (um2)                 92,381.2            83,096.7
-East edge at x (um)            429.84              386.64
-M9 supply strap pairs          40                  36
-Setup slack, SS                +49.9 ps            +50.0 ps
-Hold slack, FF                 +9.5 ps             +10.7 ps
-Power, workload at TT          116.94 mW           116.92 mW
-Sign-off run                   release 1.2         release 1.2
-=============================  ==================  ==================
+=============================  ==================  ==================  ==================
+Figure                         Base                Narrow              Metal-only change
+=============================  ==================  ==================  ==================
+Die (um)                       429.84 x 214.92     386.64 x 214.92     386.64 x 214.92
+Die area (um2)                 92,381.2            83,096.7            83,096.7
+East edge at x (um)            429.84              386.64              386.64
+M9 supply strap pairs          40                  36                  36
+Setup slack, SS                +55.7 ps            +57.7 ps            +18.1 ps
+Hold slack, FF                 +7.6 ps             +7.6 ps             +7.6 ps
+Power, workload at TT          117.41 mW           117.40 mW           117.37 mW
+Sign-off run                   release 1.3         release 1.3         release 1.3
+=============================  ==================  ==================  ==================
 
 The narrow outline is an ECO on the base's routed database (``make narrow-final``, built in
 ``build/hau_top_narrow``). The slices are the same databases in both outlines, and the narrow top
@@ -57,8 +59,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds one folder per outline and one for the slice under ``build/handoff``:
-``hau_top/`` for the base, ``hau_top_narrow/`` for the narrow outline and ``hau_slice/``. The
-files of the two top folders have the same names, so a folder can replace the other.
+``hau_top/`` for the base, ``hau_top_narrow/`` for the narrow outline, ``hau_top_metal/`` for the
+metal-only change and ``hau_slice/``. The files of the three top folders have the same names, so a
+folder can replace another.
 
 =============  ==================================================  ==========================
 View           Contents                                            Files

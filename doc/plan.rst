@@ -850,3 +850,10 @@ every target of release 1.1 kept on its layouts. There the two means of the cloc
 and 272.7 ps), and the skids led them by 13.8 and 15.9 ps at SS and by 12.2 and 11.4 ps at FF. The
 sizes and margins above are the plan's, and the measured figures stand in the README and in
 ``runs/``.
+
+Release 1.3 is commit bd13743. It adds the spare cells above to every level and the metal-only
+change as the level ``hau_top_metal``. The frozen RTL and testbench are unchanged: the late change
+lives in ``eco/`` as patches, which make applies to copies for that level alone. The masks from V4
+up are not yet held at ``hau_top_metal`` (nine nets lose dead ends of their upper wires), which
+stays open. Commit b869a5d fixes the IR split check, which refused the OPEN report of that level in
+the release run.

@@ -164,3 +164,86 @@ router takes the dead end away. Holding such tails as fixed wire of the net, in 
 left 4 to 10 changes a layer, partly from a different drawing of the same shapes. The held masks
 stay open in ``signoff/pending``, so ``hau_top_metal`` is SIGNOFF OPEN, and release 1.3 is not signed
 off on them.
+
+Against release 1.2
+===================
+
+Sign-off figures of the recording runs, which the release run repeats, and the own reports on the
+same layouts. The base top's cells by kind count the spares with their kinds (29 flops with the
+registers, 343 gates with the logic, 147 buffers and inverters with the other buffers and
+inverters, 98 ties with the ties).
+
+=============================================  ===================  ===================
+Figure                                         Release 1.2          Release 1.3
+=============================================  ===================  ===================
+top registers                                  6,720, 2,458.8 um2   6,750, 2,470.4 um2
+top logic                                      15,459, 1,906.2 um2  15,794, 1,945.9 um2
+top clock tree cells                           352, 101.2 um2       393, 108.7 um2
+top hold buffers                               1,560, 111.2 um2     1,966, 137.2 um2
+top other buffers and inverters                13,305, 902.7 um2    13,213, 880.9 um2
+top tie cells                                  382, 16.7 um2        480, 21.0 um2
+top cell area (goal 5,850 um2)                 5,537.5 um2          5,604.9 um2
+slice cell area                                6,616.5 um2          6,700.0 um2
+slice hold buffers (bar 2,200)                 2,075                2,361
+unit power, workload at TT                     116.94 mW            117.41 mW
+slice power                                    22.63 mW             22.73 mW
+flat skew, SS / FF                             33.4 / 30.7 ps       42.1 / 41.0 ps
+insertion, clk_core / clk_axi at SS            457.3 / 438.5 ps     479.8 / 457.4 ps
+sign-off setup at SS, slice / top              +33.9 / +49.9 ps     +38.8 / +55.7 ps
+sign-off hold at FF, slice / top               +5.7 / +9.5 ps       +6.2 / +7.6 ps
+narrow outline setup / hold                    +50.0 / +10.7 ps     +57.7 / +7.6 ps
+metal-only change setup / hold                 -                    +18.1 / +7.6 ps
+flat setup at SS, top / metal                  +25.4 / -            +40.0 / +0.6 ps
+=============================================  ===================  ===================
+
+The slice's clock now arrives about 20 ps later (its registers' mean 241.5 ps at SS against 222.1
+ps), with less skew (19.6 against 30.1 ps), which moves the top's insertion with it. The slice's
+hold buffers rose by 286. A trial in a scratch build with the spare gates but no spare flops gave
+2,821, so the count follows the placement and the chains' order rather than the spares themselves,
+and the slice misses the bar of 2,200. The top's 1,966 stay under its bar of 2,000.
+
+Release run
+===========
+
+A fresh clone of bd13743 with an empty build folder ran ``make signoff`` from 01:15 to 05:03 UTC on
+2026-12-26 (13,643 s), without ``--release`` because of the open item above; ``make handoff`` then
+took 105 s. The run rebuilt every level to GDS. Its layouts gave the figures of the recording runs.
+
+::
+
+   SIGNOFF PASS hau_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hau_top: 30 passed; not applicable: lock, frozen, antenna, faults
+   SIGNOFF PASS hau_top_narrow: 31 passed; not applicable: lock, antenna, faults
+   SIGNOFF OPEN hau_top_metal (not signed off): 30 passed; open: frozen; not applicable: lock, antenna, faults
+   Verdict: EQUIVALENT (exit 0) ... 2,524 of 2,524 compare points decided    (equivalence-top)
+   Verdict: EQUIVALENT (exit 0)                                               (equivalence-narrow)
+   Verdict: EQUIVALENT (exit 0) ... 2,524 of 2,524 compare points decided    (equivalence-metal)
+   The metal-only change keeps every pin of the narrow outline
+   Flat timing passed in both modes at both corners on hau_top hau_top_narrow hau_top_metal
+   IR SPLIT FAIL: hau_top_metal: verdict 'OPEN' is not that of a full run
+   Own checks failed: check-ir-split
+
+Every other own check passed on all levels: the reset check, SLVT (0.03% in the slice, 0.54% in
+each top), scan on 6 and 28 chains, flat timing, clock groups, the floorplan, and the spare cells.
+The IR split of the slice with the base and the narrow outline passed. It refused the metal-only
+change's report only because its verdict is OPEN, although that report is a full run with its drop
+analysis (0.758% in the top, 1.071% with the slice on VDD). Commit b869a5d lets the check take an
+OPEN full run. Run from the release clone on the same reports, it then passes::
+
+   VDD        0.313     0.758     1.071      2.19      5.31      7.50      3.0
+   VSS        0.306     0.701     1.007      2.15      4.90      7.05      3.0
+   IR SPLIT PASS: every rail within 3% over slice and top
+
+The whole release run was not repeated with the fix. ``signoff run --only lock`` passed at all four
+levels in the working checkout at bd13743, and the local CI run (``.ci/run`` in a fresh clone with
+an empty environment) passed at bd13743 in 1,176 s. At ``hau_top_metal`` the bench ran
+``+test=idle`` on the patched RTL, coverage was 99.3% of lines and 98.7% of branches, and the
+mutants were caught 29 of 30 and 19 of 20 (the survivors 21 and 103 of every release).
+
+Not done
+========
+
+- The upper tails of the nine nets are not held; holding them as fixed wire of the net, in a
+  scratch trial, still left 4 to 10 changes a layer.
+- The slice's hold buffers were not brought under 2,200.
+- DRC is sampled (36, 190, 172 and 172 windows), as in every release.

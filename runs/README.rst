@@ -33,3 +33,4 @@ Records
 - `Hold buffers of release 1.1 by stage and endpoint group, and the top's cell area <2026-12-25-hold-buffers-and-area.rst>`_
 - `Top clock tree by sink groups, and its gates <2026-12-25-clock-tree.rst>`_
 - `Release 1.2: make signoff from a clean checkout <2026-12-25-release-1.2.rst>`_
+- `Release 1.3: spare cells and a metal-only change <2026-12-26-release-1.3.rst>`_

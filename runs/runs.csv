@@ -51,3 +51,7 @@ limits-2,hau_top_narrow,"1ce297a, ECO on limits-2's base",GDS and partial sign-o
 release-1.2,hau_slice,"8a78627, make signoff from a clean checkout, layout equal to release 1.1's",GDS and release sign-off,+33.9 (sign-off),0,+5.7 (sign-off),0,0,"29,727","6,616"
 release-1.2,hau_top,"8a78627, make signoff from a clean checkout, layout equal to limits-2",GDS and release sign-off,+49.9 (sign-off),0,+9.5 (sign-off),0,0,"29,063","5,538"
 release-1.2,hau_top_narrow,"8a78627, make signoff from a clean checkout, layout equal to limits-2",GDS and release sign-off,+50.0 (sign-off),0,+10.7 (sign-off),0,0,"29,063","5,540"
+release-1.3,hau_slice,"bd13743, make signoff from a clean checkout, spares",GDS and sign-off,+38.8 (sign-off),0,+6.2 (sign-off),0,0,"29,727","6,700"
+release-1.3,hau_top,"bd13743, make signoff from a clean checkout, spares",GDS and sign-off,+55.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
+release-1.3,hau_top_narrow,"bd13743, make signoff from a clean checkout, spares",GDS and sign-off,+57.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
+release-1.3,hau_top_metal,"bd13743, metal-only change on the narrow outline",GDS and sign-off (OPEN: held masks),+18.1 (sign-off),0,+7.6 (sign-off),0,0,"29,101","5,605"

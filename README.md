@@ -8,70 +8,76 @@ opaque hit, any-hit shader launches coalesced by shader record, or drops. It is 
 (`hau_top`) with the intake, request merger, slice link, any-hit coalescer, result arbiter and
 AXI4-Lite registers.
 
-![hau_top routed, release 1.2](doc/images/hau_top_routed.png)
+![hau_top_metal routed, release 1.3](doc/images/hau_top_metal_routed.png)
 
-The routed top of release 1.2 (429.84 x 214.92 um), drawn by `flow/picture.py`: the four slices in
-the west 70% with the row and column channels between them (hatched), the top's own cells in the
-row channel and the east region beside the four bin register files, and the clock trunk (red) from
-the clock port at the south-west corner along the south edge, up the column channel and along the
-row channel, with a repeated feed to each group of sinks. [doc/images](doc/images) holds the narrow
-outline of release 1.2 too.
+The routed metal-only change of release 1.3 (386.64 x 214.92 um), drawn by `flow/picture.py`: the
+four slices in the west, the row and column channels (hatched), the top's cells in the row channel
+and the east region beside the four bin register files, the clock trunk (red), the spare cell
+clusters (cyan) and the 41 spares that the late change uses (magenta), beside the bins' timers.
+[doc/images](doc/images) holds the base top, the narrow outline and the slice too.
 
 ## Status
 
-**Release 1.2 is commit 8a78627.** In a fresh clone, `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS at `hau_slice`, `hau_top` and `hau_top_narrow` with nothing pending, and every proof,
-pin comparison and own check passed (2 h 3 min, 18:46 to 20:49 UTC on 2026-12-25). It builds the
-top's clock by groups of sinks, each fed from the nearest trunk point and padded to a target against
-the slices' registers, and puts 45% of the top's registers behind 50 clock gates. Against release
-1.1: flat skew 81.0 to 33.4 ps at SS, port skew 48.3 to 13.4 ps, hold buffers 5,621 to 1,560, cell
-area 6,108 to 5,537.5 um2, unit power 120.44 to 116.94 mW. The [release
-record](runs/2026-12-25-release-1.2.rst) gives the run and the before-and-after table, the
-[history](doc/history.rst) the earlier releases (1.1 at 5c202dd, 1.0.1 at 76a3e4d, 1.0 at ba8f0e0).
+**Release 1.3 is commit bd13743, and it is not signed off on its held masks.** Every level now
+carries spare cell clusters in its base layers, and the narrow outline ships with one late change,
+the any-hit bins' idle timeout, made in the metal layers alone as the level `hau_top_metal`. In a
+fresh clone, `make signoff` (without `--release`, because one item is open) ran from 01:15 to 05:03
+UTC on 2026-12-26 (13,643 s) and gave SIGNOFF PASS at `hau_slice`, `hau_top` and
+`hau_top_narrow`, and SIGNOFF OPEN at `hau_top_metal`, whose only open item is the held masks. All
+three proofs and the pin comparison passed. Of the own checks, the IR split refused
+`hau_top_metal`'s report because its verdict was OPEN, although the drop sums to 1.071% on VDD, so
+the run ended with a failure. Commit b869a5d lets the check take an OPEN full run, and on the
+release build it then passes; the layouts and sign-off reports are unchanged. The
+[release record](runs/2026-12-26-release-1.3.rst) gives the spare plan's figures, the change's
+mapping, the three routing schemes and the before-and-after table. The
+[history](doc/history.rst) keeps the earlier releases (1.2 at 8a78627, 1.1, 1.0.1, 1.0); release 1.2
+stays buildable from its commit.
 
 Open:
-- The top's other buffers and inverters are 13,305, above the area plan's 13,000 (the cell area
-  goal is met): most are synthesis's inverters behind the scan flops' QN, the only output they
-  have, and repair buffers on the row channel's long buses.
-- DRC is sampled at every level (36 of 150, 190 of 946 and 172 of 858 windows, none with a
-  violation).
-- Paths, power and IR drop through the register files are estimates (typical views only).
-- The [history](doc/history.rst) lists, for each sign-off check, what it sampled, estimated or found
-  not applicable, with the reason its report gives.
-- The clock ECO pads the routed groups but cannot make one earlier.
-- The reset check judges control outputs, not registers.
-- Mutant survivors 21 and 103 (slice scoreboard) stand on their analysis; the testbench is locked.
-- `duplicates` lists the gate module's instances, the hold reports' loaders and a few short pairs.
+- Masks from V4 up are not held at `hau_top_metal`: nine nets that lose pins to the change lose
+  the dead ends of their wires above M4 (a V4 via each, one net up to M7). Three routing schemes
+  changed 18, 28 and 9 nets; the third is released.
+- The slice's hold buffers are 2,361, above the bar of 2,200; the count moves by hundreds with any
+  change of placement (2,821 in a trial without spare flops).
+- The top's spares are 1.24% of its standard-cell area, above the aim of 1%, for the eight
+  clusters beside the bins' timers.
+- Timing through the spares is thin: +0.6 ps of setup at SS in the flat check of `hau_top_metal`
+  (+18.1 ps at sign-off).
+- The top's other buffers and inverters are 13,213 with the spares, above the area plan's 13,000.
+- The release run's own checks ended on the IR split's refusal of an OPEN report (fixed in b869a5d,
+  not rerun from a clean checkout).
+- DRC is sampled at every level; paths, power and IR through the register files are estimates.
+- The clock ECO pads the routed groups but cannot make one earlier; the reset check judges
+  outputs, not registers; mutant survivors 21 and 103 (slice scoreboard) stand on their analysis.
+- `duplicates` lists the gate module's instances, the hold reports' loaders and a few short pairs,
+  and in this release the spare report's table writer and DEF reading (from the cell area report)
+  and the metal-only change's flow call (from the narrow outline's); they stay as released.
 
 ## Targets
 
-From the release run of 8a78627 (sign-off reports) and the own checks on its layouts. "narrow"
-gives the narrow outline where it differs.
+From the release run of bd13743 (sign-off reports) and the own checks on its layouts. "narrow" and
+"metal" give those levels where they differ from the base top.
 
 | target | limit | slice | top | check |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS | setup +33.9, hold +5.7 ps (FF) | setup +49.9, hold +9.5 ps (FF; narrow +10.7) | sign-off |
-| core clock, flat | 800 MHz at SS | - | setup +25.4 (narrow +25.2), hold +30.6 ps (SS), +6.3 ps (FF) | `make check-flat` |
-| AXI, scan shift | 400 MHz; 100 MHz | shift setup +2,659, hold +5.7 ps | timed in both modes; shift setup +5,301 ps | sign-off, `make check-flat` |
-| data transition, fanout | 250 ps, 32 | 155 ps, 32 | 233 ps (narrow 246), 32 | sign-off |
-| clock insertion | 595 ps core, 715 ps AXI | - | 457.3 ps, 438.5 ps | `make check-flat` |
-| skew | 100 ps (plan: 60) | - | 33.4 ps SS, 30.7 ps FF; port skew 13.4 ps | `make check-flat`, sign-off |
-| clock slew | 60 ps | 26.7 ps | 32.2 ps | sign-off |
-| SLVT share | 28% | 0.02% | 0.62% (narrow 0.63%) | `make check-vt` |
-| utilization, aspect | 52%, 1.5:1 | 52.0%, 147.3 x 98.3 um | - | `make check-floorplan` |
-| layers, channels | M1-M5, M1-M7, 12 um | M1-M5 | M1-M7, 11.88 and 4.34 um | `make check-floorplan` |
-| static IR drop | 1% slice, 2% top, 3% a rail | 0.31% | 0.75%; 1.06% with the slice | sign-off, `make check-ir-split` |
-| scan chains | six a slice, four in the top | shift clean | 28 shift clean | `make check-scan` |
-| outputs after reset | no unknown | none | none (RTL and netlists) | `make check-reset` |
-| equivalence | every point | EQUIVALENT | 2,524 of 2,524; narrow equal | `make equivalence-top`, `-narrow` |
+| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal +18.1), hold +7.6 ps (FF) | sign-off |
+| core clock, flat | 800 MHz at SS | - | setup +40.0 (narrow +40.9, metal +0.6), hold +24.8 ps (SS), +6.7 ps (FF) | `make check-flat` |
+| clock insertion | 595 ps core, 715 ps AXI | - | 479.8 ps, 457.4 ps | `make check-flat` |
+| skew | 100 ps (plan: 60) | - | 42.1 ps SS, 41.0 ps FF; port skew 16.0 ps | `make check-flat`, sign-off |
+| data transition, clock slew | 250 ps, 60 ps | 181 ps, 31.9 ps | 243 ps (narrow 235), 32.9 ps | sign-off |
+| SLVT share | 28% | 0.03% | 0.54% | `make check-vt` |
+| static IR drop | 1% slice, 2% top, 3% a rail | 0.31% | 0.76%; 1.07% with the slice | sign-off, `make check-ir-split` |
+| scan, reset | chains shift; no unknown output | six chains; none | 28 chains; none (RTL and netlists) | `make check-scan`, `make check-reset` |
+| coverage, mutants | 90%; 85% and 70% | 99.3%, 96.7%; 30/30, 20/20 | 99.3%, 98.7%; 29/30, 19/20 (metal 29/30, 19/20) | sign-off |
+| spare cells | about 0.5 to 1% of cells, reach 30 and 36 um | 24 clusters, 0.55%, 26.1 um | 49 clusters, 1.24%, 32.8 um | `make spare-cells` |
+| metal-only change | metal layers only, targets kept | - | 41 spares, 377 pins, masks from V4 up open | sign-off, `make check-pins` |
+| equivalence | every point | EQUIVALENT | 2,524 of 2,524; narrow equal; metal 2,524 of 2,524 | `make equivalence-top`, `-narrow`, `-metal` |
+| hold buffers (plan) | slice 2,200, top 2,000 | 2,361 | 1,966 | `make hold-buffers` |
+| power (goal) | slice 26.0 mW, unit 130.0 mW | 22.73 mW | 117.41 mW (narrow 117.40, metal 117.37) | sign-off |
+| cell area (goal) | top 5,850 um2 | 6,700.0 um2 | 5,604.9 um2 | sign-off |
+| die area (goal) | 14,500; 92,400; 83,100 um2 | 14,477.8 um2 | 92,381.2; narrow and metal 83,096.7 um2 | sign-off |
 | throughput | 1,950 candidates, 1,000 retirements | 1,000 | 1,994; 1,000 | bench |
-| coverage | 90% lines and branches | 99.3%, 96.7% | 99.3%, 98.7%; mutants 29/30, 19/20 | sign-off |
-| power (goal) | slice 26.0 mW, unit 130.0 mW | 22.63 mW | 116.94 mW (narrow 116.92) | sign-off |
-| cell area (goal) | top 5,850 um2 | - | 5,537.5 um2 (narrow 5,539.9) | sign-off |
-| die area (goal) | 14,500; 92,400; 83,100 um2 | 14,477.8 um2 | 92,381.2; narrow 83,096.7 um2 | sign-off |
-| narrow outline | east strip of a tenth, targets kept | - | strip 43.2 um, grid and pins kept | sign-off, `make check-pins` |
-| hold buffers (plan) | top 2,000 | 2,075 | 1,560 (narrow 1,638) | `make hold-buffers` |
-| cell count | about 115,000 (150,210 at 24 rays) | 29,727 | 29,063 in the top's logic | sign-off |
+| cell count | about 115,000 (150,210 at 24 rays) | 29,727 | 29,063 in the top's logic (metal 29,101) | sign-off |
 
 ## Building
 
@@ -83,9 +89,9 @@ platform, simulation, equivalence, Verilator, KLayout).
 | command | does |
 |---|---|
 | `make check-tools`, `make test` | finds every tool; the testbench in two simulators |
-| `make final-slice views-slice final-top narrow-final` | the slice to GDS and its views, the top, the narrow ECO (`eco/`) |
-| `make check-own`, `make check-own-bad` | reset, SLVT, scan shift, flat timing, clock groups, floorplan, IR split; each on a bad input |
-| `make equivalence-top equivalence-narrow check-pins` | the proofs and the pin comparison |
+| `make final-slice views-slice final-top narrow-final metal-final` | the slice to GDS and its views, the top, the narrow ECO, the metal-only change (`eco/`) |
+| `make check-own`, `make check-own-bad` | reset, SLVT, scan shift, flat timing, clock groups, floorplan, IR split, spare cells; each on a bad input |
+| `make equivalence-top equivalence-narrow equivalence-metal check-pins` | the proofs and the pin comparison |
 | `make hold-buffers cell-area clock-groups` | hold buffers by stage, area by kind, clock groups |
 | `make handoff` | database, GDS, LEF, Liberty, SPEF, netlist, SDC and pins of each level |
 | `make signoff` | all of the above from a clean checkout; `SIGNOFF_FLAGS=--release` adds the release bars |
