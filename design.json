@@ -61,6 +61,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=eight_shaders",
       "+test=burst",
       "+test=merger",
       "+test=slice",

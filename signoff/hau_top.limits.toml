@@ -104,3 +104,15 @@ max = 130.0
 [[goal]]
 figure = "cell_area_um2"
 max = 5850
+
+# Throughput with the any-hits of the workload spread over eight shader records, one per bin, at
+# about half a beat a cycle (the testbench's run eight_shaders)
+[[goal]]
+figure = "bench_eight_shader_candidates_per_1000_cycles"
+min = 1950
+
+# One slice retires one candidate a cycle: the burst into one slice, counted in candidates. The
+# figure comes from two counter reads 1,500 cycles apart, whose timing the 1% below 1,000 allows for
+[[goal]]
+figure = "bench_slice_candidates_per_1000_cycles"
+min = 990

@@ -1914,6 +1914,7 @@ module hau_tb;
 
     case (test_name)
       "workload": run_workload();
+      "eight_shaders": run_eight_shaders();
       "burst": run_burst();
       "merger": run_merger();
       "slice": run_slice();
@@ -1963,14 +1964,40 @@ module hau_tb;
     check_counters("workload");
   endtask
 
+  // The workload with any-hits over eight shader records, one per bin, at about half a beat a
+  // cycle: shorter rays and more unknown states. Its window gives a second throughput figure.
+  task automatic run_eight_shaders();
+    longint first_candidates;
+    longint first_cycle;
+    longint figure;
+
+    cycle_limit = 9000;
+    start_run();
+    case_begin("eight shaders: the workload with any-hits over eight shader records");
+    stream_defaults();
+    gen_geometries = 8;
+    gen_opaque_percent = 35;
+    gen_unknown_percent = 40;
+    gen_candidates_min = 2;
+    gen_candidates_max = 10;
+    stream_start();
+    tick(500);
+    first_candidates = seen_candidates;
+    first_cycle = cycle;
+    tick(2000);
+    figure = (seen_candidates - first_candidates) * 1000 / (cycle - first_cycle);
+    $display("FIGURE eight_shader_candidates_per_1000_cycles %0d", figure);
+    drain(3000, "eight shaders");
+    check_counters("eight shaders");
+  endtask
+
   // Every candidate into slice 0, which is then the bottleneck. With no unknown states every
-  // retirement is an update or a drop, and each ray's result takes one more retirement cycle.
+  // retirement is an update or a drop, and the figure counts these candidate retirements alone.
   task automatic run_burst();
     logic [31:0] updates_first;
     logic [31:0] drops_first;
     logic [31:0] updates_last;
     logic [31:0] drops_last;
-    longint      results_first;
     longint      first_cycle;
     longint      retirements;
     longint      figure;
@@ -1990,7 +2017,6 @@ module hau_tb;
     stream_start();
     tick(300);
     first_cycle = cycle;
-    results_first = seen_results;
     axi_read(ADDRESS_UPDATES, updates_first);
     axi_read(ADDRESS_DROPS, drops_first);
     first_cycle = (first_cycle + cycle) / 2;
@@ -1999,9 +2025,8 @@ module hau_tb;
     axi_read(ADDRESS_UPDATES, updates_last);
     axi_read(ADDRESS_DROPS, drops_last);
     retirements = (retirements + cycle) / 2 - first_cycle;
-    figure = (longint'(updates_last - updates_first) + longint'(drops_last - drops_first)
-              + (seen_results - results_first)) * 1000 / retirements;
-    $display("FIGURE slice_retirements_per_1000_cycles %0d", figure);
+    figure = (longint'(updates_last - updates_first) + longint'(drops_last - drops_first)) * 1000 / retirements;
+    $display("FIGURE slice_candidates_per_1000_cycles %0d", figure);
     if (figure < 950) begin
       fail($sformatf("slice 0 retires %0d per 1000 cycles, below one a cycle", figure));
     end
