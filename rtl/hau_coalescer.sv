@@ -457,10 +457,31 @@ module hau_coalescer
     .ahit_data(ahit_data)
   );
 
-  // Write-port check. The second any-hit of a cycle must write the other pair, whatever the
-  // state, so this holds from the first cycle on. Bin overruns and same-row reads and writes show
-  // in the bench as lost or unknown any-hits, since they depend on state that only a reset sets.
+  // Write-port and capacity checks. The pair check holds in every state, because the second
+  // any-hit of a cycle is taken only for the other pair. The bin and row checks read state that
+  // only a reset sets, so they start after the first reset. Their enable is a sampled antecedent
+  // rather than a disable, because a disable reads the values after the clock edge, when the
+  // first reset has just cleared the state that the check sampled before it. reset_seen feeds
+  // them alone, and synthesis drops it with them.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   pair_single_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(take_first && take_second && first_position[0] == second_position[0]));
+
+  for (genvar bin = 0; bin < 8; bin++) begin : g_bin_check
+    bin_no_overrun: assert property (@(posedge clk) reset_seen && rst_n === 1'b1
+      |-> 7'(bin_count[bin]) + 7'(increment[bin]) <= 7'd32);
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair_check
+    read_write_apart: assert property (@(posedge clk) reset_seen && rst_n === 1'b1
+      |-> !(write_enable[pair] && read_enable[pair] && write_address[pair] == {read_bin, read_row}));
+  end
 
 endmodule
