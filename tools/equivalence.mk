@@ -71,13 +71,18 @@ METAL_EQ_INPUTS = $(METAL_EQ_NETLIST) $(METAL)/synth/synth.v $(TOP_EQ_SLICE_LIB)
 
 equivalence-metal: $(METAL_EQ_DIR)/passed
 
+METAL_EQ_REGISTERS := eco/idle_timeout.registers
+
 $(METAL_EQ_DIR)/inputs.sha256: FORCE $(METAL_EQ_INPUTS)
 	$(call content_stamp,$(METAL_RTL) $(METAL_EQ_INPUTS) $(sort $(wildcard $(METAL)/synth/stages/*)) \
-	  $(SLOW_LIBS) $(REGFILE_LIBS) $(TOP_EQ_SCRIPTS),$(GATESYN) --version; $(EQCHECK) --version)
+	  $(SLOW_LIBS) $(REGFILE_LIBS) $(TOP_EQ_SCRIPTS) tools/eqcheck/rename_cells.tcl $(METAL_EQ_REGISTERS),$(GATESYN) --version; $(EQCHECK) --version)
 
+# The spare flops that hold the change's registers take those registers' synthesized names first
 $(METAL_EQ_DIR)/passed: $(METAL_EQ_DIR)/inputs.sha256
 	rm -f $@
-	$(call top_eq_job,$(METAL_EQ_DIR),$(METAL_EQ_NETLIST),$(METAL_RTL),$(METAL)/synth)
+	mkdir -p $(METAL_EQ_DIR)-netlist
+	tclsh tools/eqcheck/rename_cells.tcl $(METAL_EQ_NETLIST) $(METAL_EQ_DIR)-netlist/final.v $(METAL_EQ_REGISTERS)
+	$(call top_eq_job,$(METAL_EQ_DIR),$(METAL_EQ_DIR)-netlist/final.v,$(METAL_RTL),$(METAL)/synth)
 	$(call top_eq_prove,$(METAL_EQ_DIR),$(METAL_EQ_NETLIST))
 	touch $@
 

@@ -346,7 +346,7 @@ flat_session = $(call orfs,hau_slice) run RUN_SCRIPT=$(abspath signoff/flat_timi
   RUN_LOG_NAME_STEM=flat_$(1)-$(2) LOG_DIR=$(abspath $(3)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
   FLAT_TOP_NETLIST=$(abspath $(5))/final.v FLAT_TOP_SPEF=$(abspath $(5))/final.spef \
   FLAT_SLICE_NETLIST=$(abspath $(SLICE_FINAL))/final.v FLAT_SLICE_SPEF=$(abspath $(4)) \
-  FLAT_SDC=$(abspath constraints/hau_top.$(1).sdc) FLAT_REPORT=$(abspath $(3))/$(1)-$(2).txt > /dev/null
+  FLAT_SDC=$(abspath $(or $(6),constraints/hau_top.$(1).sdc)) FLAT_REPORT=$(abspath $(3))/$(1)-$(2).txt > /dev/null
 
 check-flat:
 	@failed=""; \
@@ -357,7 +357,7 @@ check-flat:
 	    rm -f $$report; \
 	    $(call flat_session,$${mode},$${corner},$(FLAT)/$${outline},$(SLICE_FINAL)/final.spef,$(BUILD)/$${outline}/final); \
 	    if [ "$$(tail -n 1 $$report 2>/dev/null)" != PASS ]; then failed="$$failed $$outline/$$mode-$$corner"; fi; \
-	    grep -h -E "^(setup|hold|clk_)" $$report 2>/dev/null | sed "s/^/$$outline $$mode $$corner: /"; \
+	    grep -h -E "^(setup|hold|clk_|scan_en)" $$report 2>/dev/null | sed "s/^/$$outline $$mode $$corner: /"; \
 	  done; done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Flat timing failed:$$failed (reports in $(FLAT))"; exit 1; fi; \
@@ -409,7 +409,8 @@ clock-groups-bad:
 	@grep "^FAIL" $(BUILD)/hau_top/final/clock_groups_bad.txt
 	@echo "The clock group report refused the BUFx2 intake root, as it must"
 
-# A slice whose clock wires have eight times their resistance must fail on insertion or skew
+# A slice whose clock wires have eight times their resistance must fail on insertion or skew, and
+# scan_en given a whole shift cycle of input delay must fail on its setup
 check-flat-bad:
 	@mkdir -p $(FLAT)/bad
 	python3 tests/cases/spef_slow_clock.py $(SLICE_FINAL)/final.spef $(FLAT)/bad/slice.spef 8
@@ -420,6 +421,16 @@ check-flat-bad:
 	@grep -q -E "^FAIL: .*clk_core (insertion|skew)" $(FLAT)/bad/func-slow.txt \
 	  || { echo "Flat timing failed, but not on the clock"; exit 1; }
 	@echo "Flat timing refused a slice with slow clock wires, as it must"
+	{ cat constraints/hau_top.shift.sdc; echo 'set_input_delay {*}$$scan -max 10000 [get_ports scan_en]'; } \
+	  > $(FLAT)/bad/scan_en_late.sdc
+	@rm -f $(FLAT)/bad/shift-slow.txt
+	@$(call flat_session,shift,slow,$(FLAT)/bad,$(SLICE_FINAL)/final.spef,$(TOP_FINAL),$(FLAT)/bad/scan_en_late.sdc); \
+	if [ "$$(tail -n 1 $(FLAT)/bad/shift-slow.txt 2>/dev/null)" = PASS ]; then \
+	  echo "Flat timing passed scan_en arriving a whole shift cycle late"; exit 1; fi
+	@grep -q -E "^FAIL: .*scan_en setup" $(FLAT)/bad/shift-slow.txt \
+	  || { echo "Flat timing failed, but not on scan_en"; exit 1; }
+	@grep -E "^scan_en (latest|setup)" $(FLAT)/bad/shift-slow.txt
+	@echo "Flat timing refused scan_en arriving a whole shift cycle late, as it must"
 
 # Views of each routed top outline for the chip, one corner a session as for the slice, and the
 # hand-off set of both outlines and the slice
