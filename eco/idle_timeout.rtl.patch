@@ -1,6 +1,34 @@
 --- a/rtl/hau_coalescer.sv
 +++ b/rtl/hau_coalescer.sv
-@@ -289,6 +289,7 @@
+@@ -2,7 +2,8 @@
+ // pairs where a bin's entry p lies in pair p mod 2 at row p/2. Each cycle takes up to two
+ // any-hits from the slice buffers in round-robin order, the second only when it writes the other
+ // pair and stays inside its bin. A bin closes when full, when its timeout runs out, or as the
+-// oldest open bin when a new shader finds no free bin, and the launcher then drains it.
++// oldest open bin when a new shader finds no free bin or every bin is open and busy, and the
++// launcher then drains it.
+ module hau_coalescer
+   import hau_pkg::*;
+ (
+@@ -218,6 +219,7 @@
+   logic [4:0] second_position;
+   logic       close_oldest;
+   logic       same_shader;
++  logic [7:0] busy;
+ 
+   assign same_shader = head_shader[first_slice] == head_shader[second_slice];
+ 
+@@ -241,6 +243,9 @@
+         close_oldest = !launch_pending;
+       end
+     end
++    if (!any_free && !launch_pending && (busy | ~bin_open) == 8'hFF) begin
++      close_oldest = 1'b1;
++    end
+ 
+     take_second = 1'b0;
+     allocate_second = 1'b0;
+@@ -289,6 +294,7 @@
    logic [1:0] increment [8];
    logic [7:0] full;
    logic [7:0] expired;
@@ -8,7 +36,7 @@
    logic [15:0] timer_start;
  
    assign timer_start = bin_timeout == '0 ? 16'd1 : bin_timeout;
-@@ -300,7 +301,10 @@
+@@ -300,7 +306,10 @@
                      || (take_second && allocate_second && second_bin == 3'(bin));
        full[bin] = (bin_count[bin] == 6'd31 && increment[bin] == 2'd1)
                  || (bin_count[bin] == 6'd30 && increment[bin] == 2'd2);
@@ -20,7 +48,24 @@
      end
    end
  
-@@ -362,6 +366,8 @@
+@@ -358,10 +367,25 @@
+     end
+   end
+ 
++  // Busy bins. A bin is busy from an entry in a later cycle than its first until it is
++  // allocated again. With every bin open and busy, the oldest closes without waiting for a new
++  // shader, so that steady traffic of eight shaders finds a bin free when one of them fills.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      busy <= '0;
++    end else begin
++      for (int bin = 0; bin < 8; bin++) begin
++        busy[bin] <= !allocate[bin] && (busy[bin] || written[bin]);
++      end
++    end
++  end
++
+   always_ff @(posedge clk) begin
      for (int bin = 0; bin < 8; bin++) begin
        if (allocate[bin]) begin
          bin_key[bin] <= allocate_first && first_bin == 3'(bin) ? head_shader[first_slice] : head_shader[second_slice];

@@ -1,6 +1,6 @@
 --- a/tb/hau_tb.sv
 +++ b/tb/hau_tb.sv
-@@ -1922,6 +1922,7 @@
+@@ -1923,6 +1923,7 @@
        "resets": run_resets();
        "random": run_random();
        "model": run_model_cases();
@@ -8,7 +8,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -2653,6 +2654,288 @@
+@@ -2678,6 +2679,411 @@
      check_counters("any-hit cases");
    endtask
  
@@ -121,15 +121,89 @@
 +    end
 +  endtask
 +
++  // One any-hit of a shader through the given slice, returned two cycles on
++  task automatic idle_entry(logic [7:0] shader, int slice, int context_index, string what,
++                            output longint at);
++    logic [39:0] key;
++
++    idle_prepare(shader, 4'(1 << slice), context_index, 1, 1, key);
++    at = cycle + 2;
++    idle_release(key, at, what);
++  endtask
++
++  task automatic idle_expect_none(string what, int cycles);
++    tick(cycles);
++    if (idle_batch_start.size() != 0) begin
++      fail($sformatf("%s: batch from cycle %0d, shader %02h, beats %0d, expected none", what,
++                     idle_batch_start[0], idle_batch_shader[0], idle_batch_beats[0]));
++      while (idle_batch_start.size() != 0) begin
++        idle_drop_batch();
++      end
++    end
++  endtask
++
++  // The oldest bin may only close once the entry that made the last bin busy is in
++  task automatic idle_expect_busy(string what, logic [7:0] shader, int beats, longint entry);
++    if (idle_batch_start.size() != 0 && idle_batch_start[0] <= entry) begin
++      fail($sformatf("%s: batch from cycle %0d, before the last bin turned busy in cycle %0d", what,
++                     idle_batch_start[0], entry));
++    end
++    idle_expect_batch($sformatf("%s, last entry returned in cycle %0d", what, entry), shader, beats, -1);
++  endtask
++
++  // Clearing coalescing launches every open bin as it stands, in no given order
++  task automatic idle_flush(string what, logic [7:0] shaders [$], int beats [$]);
++    longint deadline;
++    int     found;
++
++    if (idle_batch_start.size() != 0) begin
++      fail($sformatf("%s: batch from cycle %0d, shader %02h, beats %0d, before coalescing was cleared",
++                     what, idle_batch_start[0], idle_batch_shader[0], idle_batch_beats[0]));
++    end
++    set_control(3'b011);
++    deadline = cycle + 200;
++    while (idle_batch_start.size() < shaders.size() && cycle < deadline) begin
++      tick(1);
++    end
++    set_control(3'b111);
++
++    while (idle_batch_start.size() != 0) begin
++      found = -1;
++      foreach (shaders[index]) begin
++        if (shaders[index] == idle_batch_shader[0]) begin
++          found = index;
++        end
++      end
++      if (found < 0) begin
++        fail($sformatf("%s: batch from cycle %0d, shader %02h, beats %0d, not an open bin's", what,
++                       idle_batch_start[0], idle_batch_shader[0], idle_batch_beats[0]));
++      end else begin
++        if (beats[found] != idle_batch_beats[0]) begin
++          fail($sformatf("%s: batch from cycle %0d, shader %02h, beats %0d, expected %0d beats", what,
++                         idle_batch_start[0], idle_batch_shader[0], idle_batch_beats[0], beats[found]));
++        end
++        shaders.delete(found);
++        beats.delete(found);
++      end
++      idle_drop_batch();
++    end
++    foreach (shaders[index]) begin
++      fail($sformatf("%s: no flushed batch of shader %02h", what, shaders[index]));
++    end
++  endtask
++
 +  task automatic run_idle();
 +    logic [39:0] keys [4];
 +    logic [39:0] opening [8];
 +    logic [39:0] ninth;
 +    logic [39:0] key;
 +    longint      start;
++    longint      at;
 +    int          timeout;
++    logic [7:0]  shaders [$];
++    int          beats [$];
 +
-+    cycle_limit = 8000;
++    cycle_limit = 10000;
 +    start_run();
 +    stream_defaults();
 +    return_latency_min = 8;
@@ -288,6 +362,55 @@
 +    idle_release(keys[1], start + 100, "lowered while open");
 +    idle_expect_batch("lowered while open", 8'hD9, 2, start + 100 + 20 + idle_offset);
 +    idle_finish("lowered while open");
++
++    // Busy bins. BIN_TIMEOUT is out of reach here, so no bin can close on its timer. Shader
++    // F0 + n goes through slice n mod 4, and every entry is returned tens of cycles after the one
++    // before, so each second entry comes in a later cycle than its bin's first.
++    case_begin("idle: eight busy bins close the oldest without a ninth shader");
++    set_timeout(16'hFFFF);
++    for (int round = 0; round < 2; round++) begin
++      for (int index = 0; index < 8; index++) begin
++        idle_entry(8'(8'hF0 + index), index % 4, 12 + 3 * round + index / 4, "eight busy", at);
++      end
++    end
++    idle_expect_busy("eight busy", 8'hF0, 2, at);
++
++    // F8 takes the freed bin with one entry, so no bin closes until its second entry. The other
++    // seven stay busy, because only an allocation clears a bin's busy state.
++    case_begin("idle: a bin stays busy until it is allocated again");
++    idle_entry(8'hF8, 0, 18, "busy kept", at);
++    idle_expect_none("busy kept, new bin not busy yet", 300);
++    idle_entry(8'hF8, 0, 19, "busy kept", at);
++    idle_expect_busy("busy kept", 8'hF1, 2, at);
++    shaders.delete();
++    beats.delete();
++    for (int index = 2; index < 9; index++) begin
++      shaders.push_back(8'(8'hF0 + index));
++      beats.push_back(2);
++    end
++    idle_flush("busy kept", shaders, beats);
++    idle_finish("busy kept");
++
++    case_begin("idle: a bin with only its first entry keeps seven busy bins open");
++    for (int index = 0; index < 8; index++) begin
++      idle_entry(8'(8'hC0 + index), index % 4, 12 + index / 4, "seven busy", at);
++    end
++    for (int index = 0; index < 8; index++) begin
++      if (index != 5) begin
++        idle_entry(8'(8'hC0 + index), index % 4, 15 + index / 4, "seven busy", at);
++      end
++    end
++    idle_expect_none("seven busy", 300);
++    idle_entry(8'hC5, 1, 18, "seven busy", at);
++    idle_expect_busy("seven busy, then eight", 8'hC0, 2, at);
++    shaders.delete();
++    beats.delete();
++    for (int index = 1; index < 8; index++) begin
++      shaders.push_back(8'(8'hC0 + index));
++      beats.push_back(2);
++    end
++    idle_flush("seven busy", shaders, beats);
++    idle_finish("seven busy");
 +
 +    set_timeout(64);
 +    stream_defaults();
