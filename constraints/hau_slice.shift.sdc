@@ -5,8 +5,8 @@ create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable is held high because this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as data from the port budget below, up to the SE pins of the scan flops and
+# clock gates.
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

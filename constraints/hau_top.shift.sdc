@@ -5,9 +5,9 @@ create_clock -name clk_scan -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable is held high because this mode only shifts the chains. The divider's clock gate
-# then passes every edge of clk to the AXI registers.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as data from the port budget below, up to the SE pins of the scan flops and
+# clock gates. The timer passes clk_scan through every gate, the divider's included, so the AXI
+# registers shift on clk_scan as they do on the tester.
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -164,6 +164,76 @@ if { $mode eq "func" } {
   puts $report ""
 }
 
+# Scan enable at every SE pin in the shift mode, scan flops and clock gates of the top and the
+# slices. Arrivals count from the clk_scan edge at the port clk, so they hold the reference
+# register's clock arrival and the port's input delay, which the port line gives.
+if { $mode eq "shift" } {
+  set enable [get_ports scan_en]
+  array unset port_arrival
+  set enable_slacks {}
+  foreach {check kind} {max setup min hold} {
+    set paths [find_timing_paths -from $enable -path_delay $check -group_path_count 1]
+    if { [llength $paths] == 0 } {
+      error "flat timing: no $kind path from scan_en"
+    }
+    set path [lindex $paths 0]
+    set port_arrival($check) [get_property [lindex [get_property $path points] 0] arrival]
+    set slack [get_property $path slack]
+    lappend enable_slacks [format "scan_en %s: worst slack %.1f ps at %s" $kind $slack \
+      [get_full_name [get_property $path endpoint]]]
+    if { $slack < 0 } {
+      lappend failures [format "scan_en %s slack %.1f ps" $kind $slack]
+    }
+  }
+
+  # Arrivals are read after the paths above, which time the whole design. Read before that, a pin
+  # below the reference register's level has no arrival yet.
+  set enable_pins [get_pins -hierarchical -filter "direction == input" */SE]
+  if { [llength $enable_pins] == 0 } {
+    error "flat timing: no SE pin found"
+  }
+  set latest ""
+  set earliest ""
+  set unreached {}
+  foreach pin $enable_pins {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if { $late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6 } {
+      lappend unreached [get_full_name $pin]
+      continue
+    }
+    set late [expr { max($late, [get_property $pin arrival_max_fall]) }]
+    set early [expr { min($early, [get_property $pin arrival_min_fall]) }]
+    if { $latest eq "" || $late > [lindex $latest 0] } {
+      set latest [list $late [get_full_name $pin]]
+    }
+    if { $earliest eq "" || $early < [lindex $earliest 0] } {
+      set earliest [list $early [get_full_name $pin]]
+    }
+  }
+  puts $report [format "scan_en: %d SE pins, port arrival %.1f ps late and %.1f ps early" \
+    [llength $enable_pins] $port_arrival(max) $port_arrival(min)]
+  if { $latest ne "" } {
+    puts $report [format "scan_en latest arrival %.1f ps (%.1f ps from the port) at %s" \
+      [lindex $latest 0] [expr { [lindex $latest 0] - $port_arrival(max) }] [lindex $latest 1]]
+    puts $report [format "scan_en earliest arrival %.1f ps (%.1f ps from the port) at %s" \
+      [lindex $earliest 0] [expr { [lindex $earliest 0] - $port_arrival(min) }] [lindex $earliest 1]]
+  }
+  if { [llength $unreached] } {
+    puts $report "scan_en: no arrival at [llength $unreached] SE pins, first [lindex $unreached 0]"
+    lappend failures "[llength $unreached] SE pins without a scan_en arrival"
+  }
+  puts $report [join $enable_slacks \n]
+  puts $report ""
+  foreach check {max min} {
+    with_output_to_variable text {
+      report_checks -from $enable -path_delay $check -format full_clock_expanded -fields {slew cap} \
+        -digits 1
+    }
+    puts $report $text
+  }
+}
+
 # Worst paths
 foreach check {max min} {
   with_output_to_variable text {

@@ -27,9 +27,9 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks clk_core]
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk_axi]
 
-# The enable's own hold is not repaired. It changes only between shift and capture, away from
-# the clock edges, and both modes hold it constant. Repaired against the whole tree latency, it
-# took about 500 more hold buffers, its paths grew to 4 ns, and it still missed hold by 130 ps.
+# The enable's own hold is not repaired here, against the whole tree latency, where it took about
+# 500 more hold buffers, its paths grew to 4 ns, and it still missed hold by 130 ps. Sign-off
+# times it in the shift mode from the mean clock arrival, where its buffered tree alone holds it.
 set_false_path -hold -from [get_ports scan_en]
 
 set_propagated_clock [all_clocks]
