@@ -48,13 +48,14 @@
      end
    end
  
-@@ -358,10 +367,25 @@
+@@ -358,10 +367,26 @@
      end
    end
  
 +  // Busy bins. A bin is busy from an entry in a later cycle than its first until it is
 +  // allocated again. With every bin open and busy, the oldest closes without waiting for a new
-+  // shader, so that steady traffic of eight shaders finds a bin free when one of them fills.
++  // shader, so that under steady traffic of eight shaders bins close before they fill and a new
++  // shader finds a bin free more often.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      busy <= '0;
