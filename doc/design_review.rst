@@ -386,3 +386,87 @@ names the run, all of them in the release 1.3 record.
      - None yet: the count follows the clock tree and the chains' order, not the spares.
      - ``make hold-buffers``
      - open
+
+Busy bin and scan enable review
+===============================
+
+Release 1.3 was read against the requirements after it shipped, which gave findings B1 to B4. The
+plan of the fix, the busy bins of ``hau_top_metal`` and the timed ``scan_en``, was then read against
+the requirements and the documents, which gave B5 to B9. The status column names the run, all of
+them in the release 1.4 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - Eight shaders, one per bin, with the idle timeout: every bin stays open, a full bin's shader
+       finds no bin for its drain and its waiting any-hit holds up its slice and the intake (1,821
+       candidates per 1,000 cycles against 1,950).
+     - serious
+     - Busy bins: with all eight open and busy, the oldest closes. 1,991, and 1,955 to 1,991 over
+       seeds 1 to 10.
+     - ``+test=eight_shaders``, three ``+test=idle`` cases, ``hau_top_metal``'s goals
+     - closed
+   * - B2
+     - A slice retires a result in a cycle of its own, so on rays of L candidates it takes
+       L / (L + 1) a cycle (957 per 1,000 on rays of 24), where one a cycle is asked for.
+     - serious
+     - A second lane reached 1,000 but grew the slice past its outline (14,809 against 14,500 um2)
+       and changed the merger's tag reuse that the locked merger run waits for, so it is not taken.
+     - ``+test=burst``
+     - open, in the pending list
+   * - B3
+     - ``scan_en`` is held constant in both modes, so no path to an ``SE`` pin is timed and the
+       switch between shift and capture has no bound.
+     - serious
+     - The shift mode times ``scan_en`` as data from its port budget.
+     - sign-off's shift mode, ``make check-flat`` and its bad input
+     - closed
+   * - B4
+     - The coalescer's overrun and same-row checks were deleted instead of qualified, so an overrun
+       that no scoreboard compares passes every run.
+     - minor
+     - Both restored, armed by the first reset through a sampled antecedent.
+     - the bench's runs; each fired on a bad RTL
+     - closed
+   * - B5
+     - The plan said that M5 and up stay as they are while the integration notes said that the
+       masks from V4 up are not held.
+     - serious
+     - The plan states the frozen check's result as the integration notes do.
+     - ``hau_top_metal``'s frozen check
+     - closed in the documents
+   * - B6
+     - The plan's ECO description gave the busy flag no reset term, where the RTL clears it on
+       reset, so a register-by-register proof would fail.
+     - minor
+     - The ECO has the term (the clear NAND2 takes the core reset), now named in the plan.
+     - ``make equivalence-metal``
+     - closed
+   * - B7
+     - "Eight shaders find a bin free when one fills its own" is false: with no bin free a full
+       bin's shader still waits for the drain (38 of 56 full closures over ten seeds).
+     - minor
+     - The statement now gives what the busy closures do: fewer full closures, shorter drains.
+     - ``+test=eight_shaders`` over ten seeds
+     - closed
+   * - B8
+     - "31 x T" misses BIN_TIMEOUT = 0 (31 cycles) and a BIN_TIMEOUT lowered while a bin is open.
+     - minor
+     - The bound is 31 times the largest BIN_TIMEOUT in force while the bin is open, with 0 as 1.
+     - ``+test=idle``
+     - closed
+   * - B9
+     - The plan's mode table gave ``scan_en`` as a constant 1 in the shift mode, which reads as
+       case analysis.
+     - minor
+     - The table marks it as timed.
+     - document reading
+     - closed

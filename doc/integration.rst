@@ -46,14 +46,17 @@ layers alone (``make metal-final``, built in ``build/hau_top_metal``). It is the
 Its base layers, pins, outline and clock tree are the narrow outline's, and spare gates in the base
 layers carry the new logic. The masks from V4 up are not yet held: nine nets that lose pins to the
 change also lose the dead ends of their wires above M4, as the release record sets out. The change turns BIN_TIMEOUT into an idle
-timeout, as the interface specification sets out under Any-hit batches. Two things that the chip
+timeout, as the interface specification sets out under Any-hit batches. Three things that the chip
 sees change with it:
 
-* A BIN_TIMEOUT write no longer leaves work already accepted under the old setting: an open bin
-  takes the new value at its next entry.
-* An any-hit can wait in a bin for up to 31 x (T - 1) + T core cycles at BIN_TIMEOUT = T, which is
-  2,017 cycles at the reset value of 64, where it waited at most T cycles before. A consumer that
-  waits for ``chit_anyhits`` any-hits of a result must allow for it.
+* An open bin takes a new BIN_TIMEOUT at its next entry, where in the narrow outline it keeps the
+  value that it was loaded with.
+* When all eight bins are open and busy, the oldest closes without waiting for a new shader, so
+  batches of a steady stream of eight shaders are shorter than 32.
+* An any-hit can wait in a bin for up to 31 times the largest BIN_TIMEOUT in force while the bin is
+  open (0 counts as 1), 1,984 core cycles at the reset value of 64, against at most T cycles in the
+  narrow outline. A consumer that waits for
+  ``chit_anyhits`` any-hits of a result must allow for it.
 
 Hand-off views
 ==============
@@ -204,7 +207,11 @@ Scan
 The block has 28 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with chains 0 to 3 in the top and
 chains 4+6s to 9+6s in slice s. ``scan_en`` high selects shift at up to 100 MHz on ``clk``, and it
 also opens every clock gate, so ``clk_axi`` follows ``clk`` in shift. ``scan_en`` must be held low
-in functional operation. The chains are stitched in layout, so the RTL has no chains (``scan_out``
+in functional operation. In the shift mode it is timed against ``clk`` at 100 MHz: it must settle
+within 4,000 ps after the mean clock arrival at the registers and must not change before that
+arrival (input delay -max 4,000 ps and -min 0). Inside the block it takes at most 1,903.8 ps at SS
+and at least 139.7 ps at FF from the pin to the ``SE`` pins of the scan flops and clock gates,
+slices included, by flat timing of the routed ``hau_top``, ``hau_top_narrow`` and ``hau_top_metal``. The chains are stitched in layout, so the RTL has no chains (``scan_out``
 is 0 there). The chain lengths and order come with the hand-off views.
 
 Building

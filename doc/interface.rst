@@ -166,7 +166,7 @@ Rays and candidates
 
 A ray is a sequence of beats with one ray number on the candidate ports. Its slice is ray[1:0] and
 its context within the slice is ray[6:2]. The unit holds ``RAYS_PER_SLICE`` contexts per slice
-(32 in this build, set in the package, legal 24 to 32). Each candidate (``hit`` = 1) looks up its
+(24 in this build, set in the package, legal 24 to 32). Each candidate (``hit`` = 1) looks up its
 opacity state, and the unit then retires the ray's candidates one by one in their arrival order.
 ``end`` marks the last beat of a ray, either on its last candidate or on a bare end beat
 (``hit`` = 0), which closes a ray whose last candidate was already sent or that had none. After the
@@ -275,8 +275,16 @@ in the same cycle load it once. A bin never closes on its timer in a cycle in wh
 entry. So an any-hit that arrives exactly BIN_TIMEOUT cycles after the one before keeps the bin
 open, and with BIN_TIMEOUT at 1 or 0 a back-to-back stream of one shader fills its bin to 32. A bin
 that keeps taking entries fills within 32 of them, so progress still never depends on the timeout.
-The longest an any-hit can wait in a bin grows from T to 31 x (T - 1) + T core cycles for
-BIN_TIMEOUT = T, which is 2,017 cycles at the reset value of 64.
+The longest an any-hit can wait in a bin grows from T to 31 times the largest BIN_TIMEOUT in force
+while the bin is open (0 counts as 1), 1,984 core cycles at the reset value of 64.
+
+Because the idle timeout keeps every bin of a steady stream open, ``hau_top_metal`` also closes
+bins that are busy. A bin becomes busy when it takes an entry in a later cycle than its first, and
+stays busy until it is allocated again. When all eight bins are open and busy, the oldest open bin
+closes without waiting for a new shader. Under steady traffic of eight shaders, bins then close
+before they fill more often than they fill, but a shader whose bin fills still waits for that bin's
+drain, up to about 33 cycles. Eight bins that hold only their first entries never close this way
+and wait for a ninth shader as below.
 
 Registers
 =========
@@ -304,12 +312,13 @@ Offset   Name                Access  Reset     Meaning
 0x124    CNT_DROPPED_BEATS   RO      0         Beats dropped at intake or in a slice
 =======  ==================  ======  ========  ======================================================
 
-A register change takes effect between transfers, within 16 core cycles after the write response has
-been transferred. Work already accepted completes under the old setting, with one exception at
-``hau_top_metal``: an open bin takes the new BIN_TIMEOUT at its next entry. Clearing the intake enable
-makes both candidate readies fall and stay low. Clearing coalescing closes every open bin, which
-then launches as it stands, and every later any-hit is a batch of one. A lookup made while merging
-is being switched may see either setting.
+A register change takes effect at the earliest in the core cycle after its write response is first
+offered, whatever ``bready`` does, and at the latest 16 core cycles after the response has been
+transferred. An open bin keeps the BIN_TIMEOUT that it was loaded with (at ``hau_top_metal`` until
+its next entry), and coalescing applies to each any-hit as it reaches the bins, whenever its
+candidate was accepted. Clearing the intake enable makes both candidate readies fall and stay low.
+Clearing coalescing closes every open bin, which then launches as it stands, and every later any-hit
+is a batch of one. A lookup made while merging is being switched may see either setting.
 
 Counters
 --------
@@ -388,8 +397,8 @@ its beats must be discarded. Results and any-hits of rays that were open are nev
 held outside across the reset is checked like any other. It is dropped as stray unless its tag has
 since been allocated again for the same key and that new request has been transferred, in which case
 it serves that entry (its block is the right one, see Environment) and the later return for that
-entry is dropped as stray. A request that has not been transferred when the reset acts is withdrawn
-and never sent.
+entry is dropped as stray. A copy taken in the cycle of that request's transfer also serves it. A
+request that has not been transferred when the reset acts is withdrawn and never sent.
 
 A counter read near a core reset returns the value before the reset or a count from 0. A register
 write near an AXI reset either takes effect and is then overwritten by the reset value, or is
@@ -428,12 +437,13 @@ CNT_DROPPED_BEATS without any other effect:
   end,
 * a beat of the owner sent after its end beat (a beat to a closing context).
 
-A dropped candidate has already looked up its block, so its request may go out and must be answered
-as usual. Its lookup entry is released, and the live ray carries on normally. A beat with context
-ray[6:2] at or above ``RAYS_PER_SLICE`` is dropped at the intake before any lookup, sends no request
-and gives no result. With ``RAYS_PER_SLICE`` of 28, for example, ray 0x0007C (context 31) is dropped.
-A beat with ``hit`` and ``end`` both low is accepted, ignored and counted as dropped, and takes no
-context.
+A beat with another ray tag placed after the owner's end beat in the same cycle is dropped as a beat
+to a closing context. A dropped candidate has already looked up its block, so its request may go out
+and must be answered as usual. Its lookup entry is released, and the live ray carries on normally. A
+beat with context ray[6:2] at or above ``RAYS_PER_SLICE`` is dropped at the intake before any
+lookup, sends no request and gives no result. With ``RAYS_PER_SLICE`` of 28, for example, ray
+0x0007C (context 31) is dropped. A beat with ``hit`` and ``end`` both low is accepted, ignored and
+counted as dropped, and takes no context.
 
 A beat sent on a context in a later cycle than its owner's end beat, and before the owner's result
 is transferred on ``chit``, is therefore either dropped as a beat to a closing context or taken as
@@ -535,8 +545,10 @@ marked C1 to C5 are the second review's cases, as the design review records them
      - Bins at 4 and 6 entries both write pair 0, so one waits. A bin at 31 with two writers takes
        one and launches.
    * - All bins open and a ninth shader
-     - The oldest open bin is closed and launches, and the new shader waits until a bin is free.
-       Progress never depends on the timeout.
+     - While no bin is closed or launching, the oldest open bin (the one opened earliest) is closed
+       and launches. Otherwise no bin is closed. Either way the new shader waits until a bin is
+       free, and progress never depends on the timeout. At ``hau_top_metal`` the oldest bin may
+       already have closed because every bin was busy.
      - Shaders 0 to 7 open, an any-hit of shader 8.
    * - A context outside ``RAYS_PER_SLICE``, or a second ray on a live context
      - Dropped and counted as set out under Ownership. The live ray's result is unaffected.
@@ -546,10 +558,13 @@ marked C1 to C5 are the second review's cases, as the design review records them
      - The beat without ``end`` goes first, and the end closes the ray after it.
      - Port 0 end of ray R, port 1 candidate of R.
    * - Downstream ports held not ready
-     - ``ahit_ready`` or ``chit_ready`` low stops retirements that need the port, the slots and queues
-       fill and the candidate readies fall. ``opreq_ready`` low queues up to 32 requests, after which
-       a lookup that needs a free entry stalls the intake. ``opret_ready`` never falls outside core
-       reset. Work resumes when the port opens, with nothing lost or repeated.
+     - ``ahit_ready`` or ``chit_ready`` low stops retirements that need the port, the slots and
+       queues fill and the candidate readies fall. The intake counts every lookup that it has taken,
+       or may take before its readies fall, as an allocation, so the candidate readies fall before
+       the entries run out and stay low while fewer than two are free. With ``opreq_ready`` held
+       low, one port's stream of distinct keys queues 31 requests (32 when the last two come as a
+       pair), and then every beat waits until an entry frees. ``opret_ready`` never falls outside
+       core reset. Work resumes when the port opens, with nothing lost or repeated.
      - ``ahit_ready`` low for 500 cycles during the workload.
    * - A result that leaves before its any-hits (C3)
      - ``chit_anyhits`` gives the number to wait for, as set out under Decisions and results.

@@ -200,14 +200,19 @@ signed-off layouts). The SRAMs are not on the chains.
 Mode    scan_en   Clocks                         Purpose
 ======  ========  =============================  ==========================================
 func    0         clk_core, clk_axi              operation and capture
-shift   1         clk_scan                       scan shift, every clock gate open
+shift   1, timed  clk_scan                       scan shift, every clock gate open
 ======  ========  =============================  ==========================================
 
 In the shift mode the register files' clock gates are open like the others, so their clocks run on
 every shift edge and the macros take whatever their enables carry, as they did with free clocks.
 The macros are on no chain, so the chains shift as before. The gates' ``SE`` pins sit on the
-``scan_en`` tree and are timed in both modes, and the enable's clock-gating check is timed in the
-functional mode at SS with the 40 ps setup uncertainty, as every other endpoint.
+``scan_en`` tree. The functional mode holds ``scan_en`` low, and the shift mode times it as data on
+``clk_scan`` from its port budget (4,000 ps at the top and 7,000 ps at the slice, after the mean
+clock arrival) to the ``SE`` pin of every scan flop and clock gate, so the switch between shift and
+capture is bounded within the 10 ns shift cycle. The clock-gating check of the gates' functional
+enables is timed in the functional mode at SS with the 40 ps setup uncertainty, as every other endpoint. The slice's timing
+view is written from the functional constraints and has no arc from ``scan_en``, so the top's
+sign-off times the enable to its own ``SE`` pins and the flat check times it into the slices.
 
 Sizes
 =====
@@ -403,7 +408,7 @@ Slice ports                        Input delay   Output delay   Mode
 =================================  ============  =============  =====================
 every signal port, max             875 ps        875 ps         func
 every signal port, min             0 ps          0 ps           func
-every signal port, max             4,000 ps      4,000 ps       shift
+every signal port, max             7,000 ps      7,000 ps       shift
 =================================  ============  =============  =====================
 
 The top's longest path to a slice pin is the candidate bus, about 300 um from the bus registers at
@@ -661,19 +666,37 @@ Throughput
 ==========
 
 The two candidate ports accept at most two beats a cycle, 2,000 per 1,000 cycles. With rays spread
-evenly, each slice receives half a beat a cycle on average and retires one a cycle, so it runs at
-half load. Its body queue of 16 absorbs the cycles in which both ports carry beats for it. The
+evenly, each slice receives half a beat a cycle on average. A slice retires one slot a cycle, but a
+ray's result takes a retirement cycle of its own, so it takes L candidates in L + 1 cycles on rays
+of L candidates (957 per 1,000 cycles on the burst's rays of 24, against the one a cycle that the
+specification asks for). At half a beat a cycle it still runs at about half load. Its body queue of 16 absorbs the cycles in which both ports carry beats for it. The
 return port carries one block a cycle, so two candidates a cycle need at least two candidates per
 lookup on average. The workload shares each block among about four candidates, so the merger sends
 about half a request a cycle. With returns after 8 to 24 cycles and a few cycles more until the
 candidates on a tag retire, about 18 of the 32 tags are in use.
 
-The locked goal is at least 1,950 candidates per 1,000 cycles in the workload, 97.5% of the port
-rate. The missing 2.5% allows for short runs of cycles in which one slice receives more than it
-drains and its credits stop the intake. Bare end beats take port cycles, so a workload that closed
-every ray with one would reach only 2,000 N / (N + 1) per 1,000 cycles for rays of N candidates, and
-1,950 would need 39 candidates per ray. The workload therefore closes each ray with ``end`` on its
-last candidate.
+The locked goal is at least 1,950 candidates per 1,000 cycles, 97.5% of the port rate, in two runs
+of the testbench: the workload, and the eight-shader run, which spreads its any-hits over one
+shader record per bin. In both, each port offers a beat every cycle to rays in all four slices, four
+candidates share each block and returns come after 8 to 24 cycles. The figure is counted over 2,000
+cycles after the first 500.
+
+==================================  ===============  ================
+Setting                             Workload         Eight-shader run
+==================================  ===============  ================
+Opaque states                       40%              35%
+Unknown states, half of each kind   30%              40%
+Transparent states                  30%              25%
+Candidates per ray                  10 to 14         2 to 10
+Shader records (geometries)         6                8
+Goal, candidates per 1,000 cycles   1,950            1,950
+==================================  ===============  ================
+
+The missing 2.5% allows for short runs of cycles in which one slice receives more than it drains and
+its credits stop the intake. Bare end beats take port cycles, so a workload that closed every ray
+with one would reach only 2,000 N / (N + 1) per 1,000 cycles for rays of N candidates, and 1,950
+would need 39 candidates per ray. Both runs therefore close each ray with ``end`` on its last
+candidate.
 
 Late change
 ===========
@@ -797,18 +820,29 @@ The narrow outline ships with one late change, made in the metal layers alone as
 ``hau_top_metal``. BIN_TIMEOUT becomes an idle timeout (interface specification, Any-hit batches).
 In the RTL it is two conditions in the coalescer, given as a patch in ``eco/``: a bin's timer loads
 again on every write into the bin, not only when it is allocated, and its timer closes an open bin
-only in a cycle with no write into it. The testbench's patch adds the directed tests of the idle
-timeout. Make applies both to copies and synthesizes the patched RTL, whose netlist the sign-off's
+only in a cycle with no write into it. The idle timeout keeps every bin of a steady stream open, so
+with eight shaders in the eight bins a full bin's shader found no bin for the 33 cycles of its
+drain, and its waiting any-hit held up its slice and then the intake (1,821 candidates per 1,000
+cycles in the eight-shader run). The patch therefore also keeps a busy flag per bin, set by an entry
+in a later cycle than the bin's first and cleared when the bin is allocated, and closes the oldest
+open bin when all eight are open and busy. Bins then close before they fill more often than they
+fill (6 full closures against 15 in the run's first seed), and the run gives 1,991, and 1,955 to
+1,991 over seeds 1 to 10. A shader whose bin fills still waits for its drain. The testbench's patch adds the directed tests of the idle timeout and the busy bins. Make applies both to copies and synthesizes the patched RTL, whose netlist the sign-off's
 equivalence check compares with the ECO's.
 
 The ECO starts from the narrow outline's final database and changes connections only. Per bin it
 decodes the write into the bin in one spare gate (an OR2, or an AND2 of the complements where the
 decode terms exist only inverted), drives the timer's select pins from a spare buffer and inverter
-of it, and gates the timer's expiry with it in a NOR2 or AND2. A net that loses a pin loses only the
-wire branch that led to it, cut on M1 to M4, and the nets that gain a pin are routed on M2 to M4. No
-cell is added, moved or resized. The plan is that M5 and every layer above it, with the vias from
-V4 up, stay as they are. The sign-off's frozen check holds the base layers, the pins, the outline,
-the clock tree and those layers to the narrow outline's.
+of it, and gates the timer's expiry with it in a NOR2 or AND2. Each bin's busy flag is a spare
+flop of a nearby cluster, loaded through an AOI21 of its own output and the write decode, whose
+clear input is a NAND2 of the allocate net's complement and the core reset. A tree of spare gates
+ANDs the flags with the bins' open decodes and ORs the result into the close of the oldest bin,
+taking that net over from its AND3. A net that loses a pin loses only the wire branch that led to
+it, cut on M1 to M4, and the nets that gain a pin are routed on M2 to M4. No cell is added, moved or
+resized. The sign-off's frozen check holds the base layers, the pins, the outline and the clock tree
+to the narrow outline's, and the layers from V4 up as well. These are not held yet: where a cut
+branch hung from a via up to M5, the router takes away the dead end above M4, as the integration
+notes list, and that item stands open in the pending list.
 
 Status
 ======
