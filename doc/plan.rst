@@ -835,7 +835,9 @@ decodes the write into the bin in one spare gate (an OR2, or an AND2 of the comp
 decode terms exist only inverted), drives the timer's select pins from a spare buffer and inverter
 of it, and gates the timer's expiry with it in a NOR2 or AND2. Each bin's busy flag is a spare
 flop of a nearby cluster, loaded through an AOI21 of its own output and the write decode, whose
-clear input is a NAND2 of the allocate net's complement and the core reset. A tree of spare gates
+clear input is the allocate net ORed with the core reset. The change taps, for each function, a net
+without wires above M4 where one exists, because a net that gains a pin is routed again on M2 to M4
+alone. A tree of spare gates
 ANDs the flags with the bins' open decodes and ORs the result into the close of the oldest bin,
 taking that net over from its AND3. A net that loses a pin loses only the wire branch that led to
 it, cut on M1 to M4, and the nets that gain a pin are routed on M2 to M4. No cell is added, moved or

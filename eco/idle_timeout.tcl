@@ -161,22 +161,29 @@ eco_move eco_bin7_not_written {
 #
 # Each bin's busy flag is a spare flop loaded with the flag's next value, so that its QN is the
 # flag's complement as in the synthesized netlist. An AOI21 of QN and the bin's no-write decode,
-# with the clear as its third input, gives that value. The clear is the NAND2 of the allocate
-# net's complement and the core reset, so the reset clears the flag through the same gate. Bin 5's
-# cluster has no AOI21 left and builds it from a NOR2 pair. A third gate ANDs the flag with the
-# bin's open decode for the tree below, as a NOR2 of complements.
+# with the clear as its third input, gives that value. The clear is the allocate net ORed with the
+# core reset, as a NAND2 of the complements where the allocate net has one. Bin 5's cluster has no
+# AOI21 left and builds it from a NOR2 pair. A third gate ANDs the flag with the bin's open decode
+# for the tree below.
+#
+# Every net that the change taps is one without wires above M4 where the function has one (the
+# layout buffers net5730 to net5734, net8805 for the reset's complement, bin 1's state bits),
+# because a net that gains a pin is routed again on M2 to M4 alone and would lose its upper wires.
+# Bin 3's allocate has no such net, and it takes net5714, whose upper pieces the idle timeout's
+# branch cuts take away already.
 
 # Bin 0
-eco_gate spare_c029_nand20 {A _18882_ B _09836_ Y eco_bin0_busy_clear}
+eco_gate spare_c029_nand20 {A net5730 B _09836_ Y eco_bin0_busy_clear}
 eco_gate spare_c029_aoi210 {A1 spare_c029_flop0_q A2 eco_bin0_not_written B eco_bin0_busy_clear Y eco_bin0_busy_next}
 eco_gate spare_c029_flop0 {D eco_bin0_busy_next}
 eco_gate spare_c029_oai210 {A1 spare_c029_flop0_q A2 _29903_ B spare_c029_high Y eco_bin0_busy_open}
 
 # Bin 1
-eco_gate spare_c042_nand20 {A _18906_ B _09836_ Y eco_bin1_busy_clear}
+eco_gate spare_c042_or20 {A net5732 B net8805 Y eco_bin1_busy_clear}
 eco_gate spare_c042_aoi210 {A1 spare_c042_flop0_q A2 eco_bin1_not_written B eco_bin1_busy_clear Y eco_bin1_busy_next}
 eco_gate spare_c042_flop0 {D eco_bin1_busy_next}
-eco_gate spare_c042_oai210 {A1 spare_c042_flop0_q A2 _09383_ B spare_c042_high Y eco_bin1_busy_open}
+eco_gate spare_c042_nor20 {A spare_c042_flop0_q B _06499_ Y eco_bin1_busy_state0}
+eco_gate spare_c042_nand20 {A eco_bin1_busy_state0 B _06500_ Y eco_bin1_busy_open_low}
 
 # Bin 2, with the AOI21 of cluster c041
 eco_gate spare_c043_nand20 {A _18925_ B _09836_ Y eco_bin2_busy_clear}
@@ -185,10 +192,11 @@ eco_gate spare_c043_flop0 {D eco_bin2_busy_next}
 eco_gate spare_c043_oai210 {A1 spare_c043_flop0_q A2 _29893_ B spare_c043_high Y eco_bin2_busy_open}
 
 # Bin 3
-eco_gate spare_c017_nand20 {A _18940_ B _09836_ Y eco_bin3_busy_clear}
+eco_gate spare_c017_nand20 {A net5714 B _09836_ Y eco_bin3_busy_clear}
 eco_gate spare_c017_aoi210 {A1 spare_c017_flop0_q A2 eco_bin3_not_written B eco_bin3_busy_clear Y eco_bin3_busy_next}
 eco_gate spare_c017_flop0 {D eco_bin3_busy_next}
-eco_gate spare_c017_oai210 {A1 spare_c017_flop0_q A2 _09191_ B spare_c017_high Y eco_bin3_busy_open}
+eco_gate spare_c017_xnor20 {A _28930_ Y eco_bin3_not_open}
+eco_gate spare_c017_oai210 {A1 spare_c017_flop0_q A2 eco_bin3_not_open B spare_c017_high Y eco_bin3_busy_open}
 
 # Bin 4
 eco_gate spare_c045_nand20 {A _18957_ B _09836_ Y eco_bin4_busy_clear}
@@ -197,36 +205,37 @@ eco_gate spare_c045_flop0 {D eco_bin4_busy_next}
 eco_gate spare_c045_oai210 {A1 spare_c045_flop0_q A2 _09362_ B spare_c045_high Y eco_bin4_busy_open}
 
 # Bin 5, the AOI21 as a NOR2 of the flag and the write, then a NOR2 with the clear
-eco_gate spare_c046_nand20 {A _18976_ B _09836_ Y eco_bin5_busy_clear}
+eco_gate spare_c046_or20 {A _18975_ B net8805 Y eco_bin5_busy_clear}
 eco_gate spare_c046_inv1 {A spare_c046_flop0_q Y eco_bin5_busy}
 eco_gate spare_c046_nor20 {A eco_bin5_busy B eco_bin5_written Y eco_bin5_busy_idle}
 eco_gate spare_c046_oai210 {A1 eco_bin5_busy_idle A2 eco_bin5_busy_clear B spare_c046_high Y eco_bin5_busy_next}
 eco_gate spare_c046_flop0 {D eco_bin5_busy_next}
-eco_gate spare_c046_or20 {A spare_c046_flop0_q B _09069_ Y eco_bin5_busy_open_low}
+eco_gate spare_c046_nand20 {A eco_bin5_busy B _09351_ Y eco_bin5_busy_open_low}
 
 # Bin 6
-eco_gate spare_c047_nand20 {A _18998_ B _09836_ Y eco_bin6_busy_clear}
+eco_gate spare_c044_xnor20 {A net5734 Y eco_bin6_not_allocated}
+eco_gate spare_c047_nand20 {A eco_bin6_not_allocated B _09836_ Y eco_bin6_busy_clear}
 eco_gate spare_c047_aoi210 {A1 spare_c047_flop0_q A2 eco_bin6_not_written B eco_bin6_busy_clear Y eco_bin6_busy_next}
 eco_gate spare_c047_flop0 {D eco_bin6_busy_next}
 eco_gate spare_c047_oai210 {A1 spare_c047_flop0_q A2 _29900_ B spare_c047_high Y eco_bin6_busy_open}
 
 # Bin 7, with the AOI21 of cluster c044. Its allocate net has no complement, so the XNOR2 with
 # its input tied low inverts it.
-eco_gate spare_c048_xnor20 {A _19010_ Y eco_bin7_not_allocated}
+eco_gate spare_c048_xnor20 {A _19009_ Y eco_bin7_not_allocated}
 eco_gate spare_c048_nand20 {A eco_bin7_not_allocated B _09836_ Y eco_bin7_busy_clear}
 eco_gate spare_c044_aoi210 {A1 spare_c048_flop0_q A2 eco_bin7_not_written B eco_bin7_busy_clear Y eco_bin7_busy_next}
 eco_gate spare_c048_flop0 {D eco_bin7_busy_next}
-eco_gate spare_c048_oai210 {A1 spare_c048_flop0_q A2 _09320_ B spare_c048_high Y eco_bin7_busy_open}
+eco_gate spare_c041_xnor20 {A _09135_ Y eco_bin7_not_open}
+eco_gate spare_c048_oai210 {A1 spare_c048_flop0_q A2 eco_bin7_not_open B spare_c048_high Y eco_bin7_busy_open}
 
 # Every bin open and busy, ORed into the close of the oldest bin. The OR takes over the close
 # net (_29892_) from its AND3, so that the net's eight loads keep their wires.
-eco_gate spare_c016_nand20 {A eco_bin0_busy_open B eco_bin1_busy_open Y eco_busy_01_low}
-eco_gate spare_c016_nor20 {A eco_busy_01_low B eco_bin5_busy_open_low Y eco_busy_015}
+eco_gate spare_c016_nor20 {A eco_bin1_busy_open_low B eco_bin5_busy_open_low Y eco_busy_15}
+eco_gate spare_c016_nand20 {A eco_bin0_busy_open B eco_busy_15 Y eco_busy_015_low}
+eco_gate spare_c016_aoi210 {A1 eco_bin3_busy_open A2 eco_bin4_busy_open Y eco_busy_34_low}
+eco_gate spare_c016_oai210 {A1 eco_busy_015_low A2 eco_busy_34_low B spare_c016_high Y eco_busy_01345}
 eco_gate spare_c047_and20 {A eco_bin2_busy_open B eco_bin7_busy_open Y eco_busy_27}
 eco_gate spare_c044_and20 {A eco_bin6_busy_open B eco_busy_27 Y eco_busy_267}
-eco_gate spare_c016_aoi210 {A1 eco_bin3_busy_open A2 eco_bin4_busy_open Y eco_busy_34_low}
-eco_gate spare_c016_and20 {A eco_busy_015 B eco_busy_267 Y eco_busy_012567}
-eco_gate spare_c016_inv0 {A eco_busy_012567 Y eco_busy_012567_low}
-eco_gate spare_c016_oai210 {A1 eco_busy_34_low A2 eco_busy_012567_low B spare_c016_high Y eco_all_busy}
+eco_gate spare_c016_and20 {A eco_busy_01345 B eco_busy_267 Y eco_all_busy}
 eco_move eco_close_waiting {_52221_/Y}
 eco_gate spare_c016_or20 {A eco_close_waiting B eco_all_busy Y _29892_}
