@@ -2,11 +2,11 @@
 Kokand-HAU history
 ==================
 
-Kokand-HAU has had five releases. Each one is a commit of main from which ``make signoff``, run in
+Kokand-HAU has had six releases. Each one is a commit of main from which ``make signoff``, run in
 a fresh clone with an empty build folder, rebuilt every level to GDS. Releases 1.0 to 1.2 ran it
-with ``SIGNOFF_FLAGS=--release`` and passed at every level. Release 1.3 ran it without, because its
-metal-only change has one open item, the held masks. The README gives the current release with its
-targets.
+with ``SIGNOFF_FLAGS=--release`` and passed at every level. Releases 1.3 and 1.4 ran it without,
+because items are open: the held masks of the metal-only change, and in release 1.4 the slice's
+retirement rate. The README gives the current release with its targets.
 
 Releases
 ========
@@ -18,6 +18,14 @@ Releases
    * - Release
      - Commit
      - What changed
+   * - 1.4
+     - 6115043
+     - The any-hit bins of ``hau_top_metal`` also close the oldest bin when all eight are open and
+       busy (eight spare flops and their gates), which takes the eight-shader run from 1,821 to
+       1,991 candidates per 1,000 cycles. ``scan_en`` is timed in the shift mode, and the
+       coalescer's overrun and same-row assertions are back. The slice's 957 candidates per 1,000
+       cycles against 990 stays open. Record:
+       `Release 1.4: busy bins, timed scan enable, restored coalescer checks <../runs/2026-12-26-release-1.4.rst>`_.
    * - 1.3
      - bd13743
      - Spare cell clusters in the base layers of every level, and the any-hit bins' idle timeout

@@ -103,19 +103,20 @@ that ``axi_phase`` describes.
 The parent should expect the following insertion delay from the ``clk`` pin to the block's
 registers, so that it can balance the block with its neighbours. The figures are the earliest and
 latest sink in flat timing of the functional mode (``make check-flat``) in the release run of
-release 1.2 (commit 8a78627).
+release 1.4 (commit 6115043). The three outlines share the clock tree, and the narrow outline's
+latest core sink is 0.1 ps later, with a skew of 42.3 ps at SS.
 
-=================  ======  ===============  ===============  ==========
-Clock              Corner  Base (ps)        Narrow (ps)      Limit (ps)
-=================  ======  ===============  ===============  ==========
-clk_core arrival   SS      423.8 to 457.3   423.8 to 457.3   595
-clk_core arrival   FF      255.9 to 286.7   255.9 to 286.7   595
-clk_core skew      SS      33.4             33.4             100
-clk_core skew      FF      30.7             30.7             100
-clk_axi arrival    SS      437.0 to 438.5   437.0 to 438.5   715
-clk_axi arrival    FF      266.9 to 268.8   266.9 to 268.8   715
-clk_axi skew       SS, FF  1.5, 1.9         1.5, 1.9         100
-=================  ======  ===============  ===============  ==========
+=================  ======  ==========================  ==========
+Clock              Corner  Base, narrow, metal (ps)    Limit (ps)
+=================  ======  ==========================  ==========
+clk_core arrival   SS      437.6 to 479.8              595
+clk_core arrival   FF      264.7 to 305.7              595
+clk_core skew      SS      42.1                        100
+clk_core skew      FF      41.0                        100
+clk_axi arrival    SS      455.9 to 457.4              715
+clk_axi arrival    FF      276.9 to 278.6              715
+clk_axi skew       SS, FF  1.5, 1.7                    100
+=================  ======  ==========================  ==========
 
 The earliest core sinks are a slice's and the intake's registers at the west pins, which the plan
 puts about 20 ps ahead of the rest of the top so that the candidate inputs meet hold.
@@ -160,10 +161,23 @@ Budgets between the levels
 The slices are signed off on their own against the port budgets of the slice boundary in the plan
 (Timing budgets), and the top is signed off with the slices timed by their Liberty views. The
 block's ports toward the chip carry the budgets of the plan's section on ports of the top, which are
-in the SDC. On release 1.2's layouts the thinnest hold at FF is +9.5 ps in the base and +10.7 ps
-in the narrow outline, between two of the coalescer's registers on the scan path, and the thinnest
-at an output is +49.8 ps at ``s_axi_wready``. The chip must not drive an input earlier
-than the minimum input delay in the SDC.
+in the SDC. Every port delay there counts from the mean clock arrival at the block's own registers
+(the slices and register files left out), taken at the register whose arrival lies nearest that
+mean. In the release run of release 1.4 the sign-off reads these means at the block's ``clk`` pin:
+
+===========  ============  ============
+Clock        SS (ps)       FF (ps)
+===========  ============  ============
+clk_core     426.0         264.8
+clk_axi      425.8         261.8
+===========  ============  ============
+
+The narrow outline reads 0.1 ps more for ``clk_core``. So a candidate input with its 500 ps input
+delay must be valid 926.0 ps after the rising edge at ``clk`` at SS, and a shift-mode input with
+its 4,000 ps, 4,426.0 ps after it. On these layouts the thinnest hold at FF is +7.6 ps in every
+outline, between two of the intake's registers on the scan path, and the thinnest at an output is
++55.4 ps at ``s_axi_rdata[28]``. The chip must not drive an input earlier than the minimum input
+delay in the SDC.
 
 Both SDCs also set the design rules of the plan: a data transition of at most 250 ps and a fanout
 of at most 32. A net that the chip adds at a port is held to the same limits, and each output is
@@ -171,16 +185,17 @@ buffered inside the block, so its driver is the block's own.
 
 Static IR drop is limited to 3% of 0.63 V per rail (18.9 mV). The plan shares it as 1% inside a
 slice and 2% in the top, because the drops of the two levels add. ``make check-ir-split`` adds the
-two levels per rail from the sign-off reports and fails over 3%. The top reads the same in both
-outlines.
+two levels per rail from the sign-off reports and fails over 3%.
 
-=====  =============  =============  ============  ============
-Rail   Slice          Top            Sum           Limit
-=====  =============  =============  ============  ============
-Share  1% (6.3 mV)    2% (12.6 mV)                 3% (18.9 mV)
-VDD    0.650%         0.776%         1.426%        3%
-VSS    0.650%         0.700%         1.350%        3%
-=====  =============  =============  ============  ============
+The figures are the sign-off's worst rail of each level in the release run of release 1.4.
+
+=========  ============  ============  ============  ============
+Level      Slice         Top           Sum           Limit
+=========  ============  ============  ============  ============
+Share      1% (6.3 mV)   2% (12.6 mV)                3% (18.9 mV)
+Base       0.31%         0.76%         1.07%         3%
+Narrow     0.31%         0.76%         1.07%         3%
+=========  ============  ============  ============  ============
 
 The drop of the parent's grid comes on top of these figures.
 

@@ -893,3 +893,8 @@ lives in ``eco/`` as patches, which make applies to copies for that level alone.
 up are not yet held at ``hau_top_metal`` (nine nets lose dead ends of their upper wires), which
 stays open. Commit b869a5d fixes the IR split check, which refused the OPEN report of that level in
 the release run.
+
+Release 1.4 changes ``rtl/`` only in the coalescer's assertions, which come back armed by the first
+reset; the synthesized netlist is the same. Its design change is in the metal-only level: the busy
+bins in ``eco/idle_timeout.rtl.patch`` and the change script, and the shift mode's timing of
+``scan_en`` in the constraints.

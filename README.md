@@ -8,76 +8,91 @@ opaque hit, any-hit shader launches coalesced by shader record, or drops. It is 
 (`hau_top`) with the intake, request merger, slice link, any-hit coalescer, result arbiter and
 AXI4-Lite registers.
 
-![hau_top_metal routed, release 1.3](doc/images/hau_top_metal_routed.png)
+![hau_top_metal routed, release 1.4](doc/images/hau_top_metal_routed.png)
 
-The routed metal-only change of release 1.3 (386.64 x 214.92 um), drawn by `flow/picture.py`: the
+The routed metal-only change of release 1.4 (386.64 x 214.92 um), drawn by `flow/picture.py`: the
 four slices in the west, the row and column channels (hatched), the top's cells in the row channel
 and the east region beside the four bin register files, the clock trunk (red), the spare cell
-clusters (cyan) and the 41 spares that the late change uses (magenta), beside the bins' timers.
-[doc/images](doc/images) holds the base top, the narrow outline and the slice too.
+clusters (cyan) and the 89 spares that the late change uses (magenta), beside the bins'
+timers. [doc/images](doc/images) holds the base top, the narrow outline and the slice too.
 
 ## Status
 
-**Release 1.3 is commit bd13743, and it is not signed off on its held masks.** Every level now
-carries spare cell clusters in its base layers, and the narrow outline ships with one late change,
-the any-hit bins' idle timeout, made in the metal layers alone as the level `hau_top_metal`. In a
-fresh clone, `make signoff` (without `--release`, because one item is open) ran from 01:15 to 05:03
-UTC on 2026-12-26 (13,643 s) and gave SIGNOFF PASS at `hau_slice`, `hau_top` and
-`hau_top_narrow`, and SIGNOFF OPEN at `hau_top_metal`, whose only open item is the held masks. All
-three proofs and the pin comparison passed. Of the own checks, the IR split refused
-`hau_top_metal`'s report because its verdict was OPEN, although the drop sums to 1.071% on VDD, so
-the run ended with a failure. Commit b869a5d lets the check take an OPEN full run, and on the
-release build it then passes; the layouts and sign-off reports are unchanged. The
-[release record](runs/2026-12-26-release-1.3.rst) gives the spare plan's figures, the change's
-mapping, the three routing schemes and the before-and-after table. The
-[history](doc/history.rst) keeps the earlier releases (1.2 at 8a78627, 1.1, 1.0.1, 1.0); release 1.2
-stays buildable from its commit.
+**Release 1.4 is commit 6115043, and it is not signed off: two items are open.** It keeps the
+layouts of release 1.3 for the slice, the base top and the narrow outline, and changes the
+metal-only level `hau_top_metal`: besides the idle timeout, the any-hit bins close the oldest open
+bin when all eight are open and busy, which brings the eight-shader run from 1,821 to 1,991
+candidates per 1,000 cycles. `scan_en` is now timed in the shift mode, and the coalescer's overrun
+and same-row assertions are back. In a fresh clone, `make signoff SIGNOFF_FLAGS=--record` started at
+20:03 UTC on 2026-12-26 and gave SIGNOFF PASS at `hau_slice` (27 checks), and SIGNOFF OPEN at
+`hau_top` (28 passed) and `hau_top_narrow` (29 passed), open only on the slice's retirement rate, a
+goal of the top's limits; the top's proof (2,524 of 2,524) and the narrow outline's passed. The same
+run's sign-off of `hau_top_metal` had not finished when this was written. On the same layout, built
+from this commit in the working checkout, the metal proof gave 2,524 of 2,524 points, the flat check
+passed with +3.0 ps of setup at SS, the reset, scan, SLVT, clock-group, floorplan and spare-cell
+checks and the pin comparison passed, and a comparison of the wires above M4 with the narrow
+outline's counted 12 nets changed (the IR split waits for the sign-off report). The [release
+record](runs/2026-12-26-release-1.4.rst) gives the eight-shader analysis, the attempts, the change's
+mapping, its timing and masks. The [history](doc/history.rst) keeps the earlier releases (1.3 at
+bd13743, 1.2 at 8a78627, 1.1, 1.0.1, 1.0).
 
 Open:
-- Masks from V4 up are not held at `hau_top_metal`: nine nets that lose pins to the change lose
-  the dead ends of their wires above M4 (a V4 via each, one net up to M7). Three routing schemes
-  changed 18, 28 and 9 nets; the third is released.
+- One slice retires fewer than one candidate a cycle: a ray's result takes a retirement cycle of
+  its own, so the burst gives 957 candidates per 1,000 cycles against the locked 990. A second
+  lane for the results reached 1,000 but grew the slice past its outline (14,809 against 14,500
+  um2) and left the locked merger run without a reuse of its tag, so it is not in the design.
+- Masks from V4 up are not held at `hau_top_metal`: 12 nets change there. Nine are release 1.3's
+  (dead ends above M4 of cut branches, and two nets that gain a pin and are routed again on M2 to
+  M4), one is the close net that the busy bins take over, and on two the router moved wires while
+  it fitted the new ones: a via of the gated clock net `clk_gates_buffer_out` by 48 nm, and a new
+  via on `net4542`.
 - The slice's hold buffers are 2,361, above the bar of 2,200; the count moves by hundreds with any
   change of placement (2,821 in a trial without spare flops).
 - The top's spares are 1.24% of its standard-cell area, above the aim of 1%, for the eight
   clusters beside the bins' timers.
-- Timing through the spares is thin: +0.6 ps of setup at SS in the flat check of `hau_top_metal`
-  (+18.1 ps at sign-off).
+- Timing through the spares is thin: +3.0 ps of setup at SS in the flat check of
+  `hau_top_metal` (its sign-off figure had not been read when this was written).
+- The top's sign-off times `scan_en` to the top's own scan flops and gates only, because the
+  slice's timing view is written from the functional constraints; the flat check times it into
+  the slices (1,903.8 ps after the pin at worst, at SS).
+- The locked merger run fails on seeds 2 and 3 of the released RTL ("tag 28 was not reused within
+  600 cycles"); its seed 1, which the bench runs, passes, so the run is thin there.
 - The top's other buffers and inverters are 13,213 with the spares, above the area plan's 13,000.
-- The release run's own checks ended on the IR split's refusal of an OPEN report (fixed in b869a5d,
-  not rerun from a clean checkout).
 - DRC is sampled at every level; paths, power and IR through the register files are estimates.
 - The clock ECO pads the routed groups but cannot make one earlier; the reset check judges
   outputs, not registers; mutant survivors 21 and 103 (slice scoreboard) stand on their analysis.
-- `duplicates` lists the gate module's instances, the hold reports' loaders and a few short pairs,
-  and in this release the spare report's table writer and DEF reading (from the cell area report)
-  and the metal-only change's flow call (from the narrow outline's); they stay as released.
+- `duplicates` lists the gate module's instances, the hold reports' loaders, the spare report's
+  table writer and DEF reading, the metal-only change's flow call and a few short pairs; they stay
+  as released.
 
 ## Targets
 
-From the release run of bd13743 (sign-off reports) and the own checks on its layouts. "narrow" and
+From the release run of 6115043 (sign-off reports) and the own checks on its layouts. "narrow" and
 "metal" give those levels where they differ from the base top.
 
 | target | limit | slice | top | check |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal +18.1), hold +7.6 ps (FF) | sign-off |
-| core clock, flat | 800 MHz at SS | - | setup +40.0 (narrow +40.9, metal +0.6), hold +24.8 ps (SS), +6.7 ps (FF) | `make check-flat` |
+| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal not yet read), hold +7.6 ps (FF) | sign-off |
+| core clock, flat | 800 MHz at SS | - | setup +40.0 (narrow +40.9, metal +3.0), hold +24.8 ps (SS), +6.7 ps (FF) | `make check-flat` |
+| scan_en, shift mode | 10 ns shift cycle | setup +2,182.6, hold +6.2 ps | flat: +3,941.7 ps setup, +86.1 ps hold; 1,903.8 ps after the pin at worst (SS) | sign-off, `make check-flat` |
 | clock insertion | 595 ps core, 715 ps AXI | - | 479.8 ps, 457.4 ps | `make check-flat` |
-| skew | 100 ps (plan: 60) | - | 42.1 ps SS, 41.0 ps FF; port skew 16.0 ps | `make check-flat`, sign-off |
+| skew | 100 ps (plan: 60) | - | 42.1 ps SS, 41.0 ps FF; port skew 20.1 ps | `make check-flat`, sign-off |
 | data transition, clock slew | 250 ps, 60 ps | 181 ps, 31.9 ps | 243 ps (narrow 235), 32.9 ps | sign-off |
 | SLVT share | 28% | 0.03% | 0.54% | `make check-vt` |
 | static IR drop | 1% slice, 2% top, 3% a rail | 0.31% | 0.76%; 1.07% with the slice | sign-off, `make check-ir-split` |
 | scan, reset | chains shift; no unknown output | six chains; none | 28 chains; none (RTL and netlists) | `make check-scan`, `make check-reset` |
-| coverage, mutants | 90%; 85% and 70% | 99.3%, 96.7%; 30/30, 20/20 | 99.3%, 98.7%; 29/30, 19/20 (metal 29/30, 19/20) | sign-off |
-| spare cells | about 0.5 to 1% of cells, reach 30 and 36 um | 24 clusters, 0.55%, 26.1 um | 49 clusters, 1.24%, 32.8 um | `make spare-cells` |
-| metal-only change | metal layers only, targets kept | - | 41 spares, 377 pins, masks from V4 up open | sign-off, `make check-pins` |
+| coverage, mutants | 90%; 85% and 70% | 99.3%, 96.7%; 30/30, 20/20 | 99.3%, 98.7%; 29/30, 19/20 | sign-off |
+| spare cells | about 0.5 to 1% of cells, reach 30 and 36 um | 24 clusters, 0.55%, 26.1 um | 49 clusters, 1.24%, 32.8 um; metal uses 89 | `make spare-cells` |
+| metal-only change | metal layers only, targets kept | - | 89 spares, 516 pins; masks from V4 up open (12 nets) | sign-off, `make check-pins` |
 | equivalence | every point | EQUIVALENT | 2,524 of 2,524; narrow equal; metal 2,524 of 2,524 | `make equivalence-top`, `-narrow`, `-metal` |
 | hold buffers (plan) | slice 2,200, top 2,000 | 2,361 | 1,966 | `make hold-buffers` |
-| power (goal) | slice 26.0 mW, unit 130.0 mW | 22.73 mW | 117.41 mW (narrow 117.40, metal 117.37) | sign-off |
+| power (goal) | slice 26.0 mW, unit 130.0 mW | 22.73 mW | 117.41 mW (narrow 117.40) | sign-off |
 | cell area (goal) | top 5,850 um2 | 6,700.0 um2 | 5,604.9 um2 | sign-off |
 | die area (goal) | 14,500; 92,400; 83,100 um2 | 14,477.8 um2 | 92,381.2; narrow and metal 83,096.7 um2 | sign-off |
-| throughput | 1,950 candidates, 1,000 retirements | 1,000 | 1,994; 1,000 | bench |
-| cell count | about 115,000 (150,210 at 24 rays) | 29,727 | 29,063 in the top's logic (metal 29,101) | sign-off |
+| throughput, workload (goal) | 1,950 candidates per 1,000 cycles | - | 1,994 | bench |
+| throughput, eight shaders (goal) | 1,950 candidates per 1,000 cycles | - | 1,991 at every level (metal: 1,955 to 1,991 over seeds 1 to 10) | bench |
+| one slice (goal) | 990 candidates per 1,000 cycles | 957 (missed) | 957 (missed) | bench |
+| cell count | about 115,000 (150,210 at 24 rays) | 29,727 | 29,063 in the top's logic | sign-off |
 
 ## Building
 
