@@ -392,8 +392,8 @@ Busy bin and scan enable review
 
 Release 1.3 was read against the requirements after it shipped, which gave findings B1 to B4. The
 plan of the fix, the busy bins of ``hau_top_metal`` and the timed ``scan_en``, was then read against
-the requirements and the documents, which gave B5 to B9. The status column names the run, all of
-them in the release 1.4 record.
+the requirements and the documents, which gave B5 to B9. The covered-by column names the check or
+run, and the release 1.4 record gives their figures.
 
 .. list-table::
    :header-rows: 1
