@@ -24,7 +24,8 @@ Releases
        busy (eight spare flops and their gates), which takes the eight-shader run from 1,821 to
        1,991 candidates per 1,000 cycles. ``scan_en`` is timed in the shift mode, and the
        coalescer's overrun and same-row assertions are back. The slice's 957 candidates per 1,000
-       cycles against 990 stays open. Record:
+       cycles against 990 stays open, and ``hau_top_metal`` fails the slew check on the core reset
+       net that its busy flags load. Record:
        `Release 1.4: busy bins, timed scan enable, restored coalescer checks <../runs/2026-12-26-release-1.4.rst>`_.
    * - 1.3
      - bd13743

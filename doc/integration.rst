@@ -195,6 +195,7 @@ Level      Slice         Top           Sum           Limit
 Share      1% (6.3 mV)   2% (12.6 mV)                3% (18.9 mV)
 Base       0.31%         0.76%         1.07%         3%
 Narrow     0.31%         0.76%         1.07%         3%
+Metal      0.31%         0.76%         1.07%         3%
 =========  ============  ============  ============  ============
 
 The drop of the parent's grid comes on top of these figures.

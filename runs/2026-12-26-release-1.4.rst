@@ -162,7 +162,7 @@ Level               Verdict      Open or failed
 hau_slice           PASS         27 passed
 hau_top             OPEN         28 passed; goals: slice 957 against 990 (pending)
 hau_top_narrow      OPEN         29 passed; goals: the same
-hau_top_metal       running      the sign-off had not finished when this was written
+hau_top_metal       FAIL         27 passed; frozen: 12 nets from V4 up (pending); goals: slice
 ==================  ===========  ==========================================================
 
 The slice, the base top and the narrow outline read as in release 1.3 in every layout figure
@@ -178,6 +178,14 @@ reaches. Lines from the reports::
     bench_slice_candidates_per_1000_cycles 957 (at least 990), pending
     equivalence-top: 2,524 of 2,524 compare points decided; equivalence-narrow: EQUIVALENT
 
+
+At ``hau_top_metal`` the sign-off reads setup +25.8 ps at SS, hold +7.6 ps at FF, power 117.37 mW and
+IR 0.76%. It fails the slew check at SS on nine pins of the core reset net ``_09836_``, the
+worst the spare NAND2 inputs of bins 6 and 7 at 330 ps against 250 ps: the change loads that
+net's INVx1 with six more inputs spread over the clusters. The fix, taking the reset from the
+buffered nets beside the bins (net6064, net6065), was found at the end of the run and is not made.
+Its frozen check finds 12 nets changed on V4 and M5 and two (``_18924_`` and
+``clk_gates_buffer_out``) on V5 to M7, and its bench passes every run, the eight-shader run at 1,991.
 
 Before and after
 ================

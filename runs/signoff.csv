@@ -32,19 +32,20 @@ hau_top,timed_endpoints,37783
 hau_top,wire_length_um,623978
 hau_top_metal,bench_candidates_per_1000_cycles,1994
 hau_top_metal,bench_cycles,2845
-hau_top_metal,bench_slice_retirements_per_1000_cycles,1000
+hau_top_metal,bench_eight_shader_candidates_per_1000_cycles,1991
+hau_top_metal,bench_slice_candidates_per_1000_cycles,957
 hau_top_metal,cell_area_um2,5604.89
 hau_top_metal,core_area_um2,81802
 hau_top_metal,die_area_um2,83096.7
 hau_top_metal,excepted_endpoints,0
-hau_top_metal,exceptions,2
+hau_top_metal,exceptions,1
 hau_top_metal,hold_slack_ns,0.007641
 hau_top_metal,period_ns,1.25
 hau_top_metal,power_mw,117.367
-hau_top_metal,setup_slack_ns,0.01807
-hau_top_metal,synth_cells,29101
-hau_top_metal,timed_endpoints,30974
-hau_top_metal,wire_length_um,620414
+hau_top_metal,setup_slack_ns,0.025803
+hau_top_metal,synth_cells,29150
+hau_top_metal,timed_endpoints,37799
+hau_top_metal,wire_length_um,621137
 hau_top_narrow,bench_candidates_per_1000_cycles,1994
 hau_top_narrow,bench_cycles,2827
 hau_top_narrow,bench_eight_shader_candidates_per_1000_cycles,1991

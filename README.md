@@ -18,25 +18,28 @@ timers. [doc/images](doc/images) holds the base top, the narrow outline and the 
 
 ## Status
 
-**Release 1.4 is commit 6115043, and it is not signed off: two items are open.** It keeps the
-layouts of release 1.3 for the slice, the base top and the narrow outline, and changes the
-metal-only level `hau_top_metal`: besides the idle timeout, the any-hit bins close the oldest open
-bin when all eight are open and busy, which brings the eight-shader run from 1,821 to 1,991
-candidates per 1,000 cycles. `scan_en` is now timed in the shift mode, and the coalescer's overrun
-and same-row assertions are back. In a fresh clone, `make signoff SIGNOFF_FLAGS=--record` started at
-20:03 UTC on 2026-12-26 and gave SIGNOFF PASS at `hau_slice` (27 checks), and SIGNOFF OPEN at
-`hau_top` (28 passed) and `hau_top_narrow` (29 passed), open only on the slice's retirement rate, a
-goal of the top's limits; the top's proof (2,524 of 2,524) and the narrow outline's passed. The same
-run's sign-off of `hau_top_metal` had not finished when this was written. On the same layout, built
-from this commit in the working checkout, the metal proof gave 2,524 of 2,524 points, the flat check
-passed with +3.0 ps of setup at SS, the reset, scan, SLVT, clock-group, floorplan and spare-cell
-checks and the pin comparison passed, and a comparison of the wires above M4 with the narrow
-outline's counted 12 nets changed (the IR split waits for the sign-off report). The [release
+**Release 1.4 is commit 6115043, and it is not signed off: `hau_top_metal` fails on slew and two
+items are open.** It keeps the layouts of release 1.3 for the slice, the base top and the narrow
+outline, and changes the metal-only level `hau_top_metal`: besides the idle timeout, the any-hit
+bins close the oldest open bin when all eight are open and busy, which brings the eight-shader run
+from 1,821 to 1,991 candidates per 1,000 cycles. `scan_en` is now timed in the shift mode, and the
+coalescer's overrun and same-row assertions are back. In a fresh clone, `make signoff
+SIGNOFF_FLAGS=--record` started at 20:03 UTC on 2026-12-26 and gave SIGNOFF PASS at `hau_slice` (27
+checks), and SIGNOFF OPEN at `hau_top` (28 passed) and `hau_top_narrow` (29 passed), open only on
+the slice's retirement rate, a goal of the top's limits; the top's proof (2,524 of 2,524) and the
+narrow outline's passed. The same run gave SIGNOFF FAIL at `hau_top_metal` (27 passed; open: frozen,
+goals; failed: electrical), failing on the slew of nine pins of the core reset net and open on the
+held masks and the slice goal, with +25.8 ps of setup at SS and +7.6 ps of hold at FF. The [release
 record](runs/2026-12-26-release-1.4.rst) gives the eight-shader analysis, the attempts, the change's
 mapping, its timing and masks. The [history](doc/history.rst) keeps the earlier releases (1.3 at
 bd13743, 1.2 at 8a78627, 1.1, 1.0.1, 1.0).
 
 Open:
+- `hau_top_metal` fails the sign-off's slew check at SS on nine pins of the core reset net
+  `_09836_`, the worst the spare NAND2 inputs of bins 6 and 7 at 330 ps against 250 ps, because
+  that net's INVx1 now drives six more inputs spread over the clusters. The fix is to take the reset from the buffered nets beside the bins
+  (net6064, net6065, which have no wires above M4); it was found at the end of the release run and
+  has not been made or run.
 - One slice retires fewer than one candidate a cycle: a ray's result takes a retirement cycle of
   its own, so the burst gives 957 candidates per 1,000 cycles against the locked 990. A second
   lane for the results reached 1,000 but grew the slice past its outline (14,809 against 14,500
@@ -51,7 +54,7 @@ Open:
 - The top's spares are 1.24% of its standard-cell area, above the aim of 1%, for the eight
   clusters beside the bins' timers.
 - Timing through the spares is thin: +3.0 ps of setup at SS in the flat check of
-  `hau_top_metal` (its sign-off figure had not been read when this was written).
+  `hau_top_metal` (+25.8 ps at sign-off).
 - The top's sign-off times `scan_en` to the top's own scan flops and gates only, because the
   slice's timing view is written from the functional constraints; the flat check times it into
   the slices (1,903.8 ps after the pin at worst, at SS).
@@ -72,7 +75,7 @@ From the release run of 6115043 (sign-off reports) and the own checks on its lay
 
 | target | limit | slice | top | check |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal not yet read), hold +7.6 ps (FF) | sign-off |
+| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal +25.8), hold +7.6 ps (FF) | sign-off |
 | core clock, flat | 800 MHz at SS | - | setup +40.0 (narrow +40.9, metal +3.0), hold +24.8 ps (SS), +6.7 ps (FF) | `make check-flat` |
 | scan_en, shift mode | 10 ns shift cycle | setup +2,182.6, hold +6.2 ps | flat: +3,941.7 ps setup, +86.1 ps hold; 1,903.8 ps after the pin at worst (SS) | sign-off, `make check-flat` |
 | clock insertion | 595 ps core, 715 ps AXI | - | 479.8 ps, 457.4 ps | `make check-flat` |
@@ -86,13 +89,13 @@ From the release run of 6115043 (sign-off reports) and the own checks on its lay
 | metal-only change | metal layers only, targets kept | - | 89 spares, 516 pins; masks from V4 up open (12 nets) | sign-off, `make check-pins` |
 | equivalence | every point | EQUIVALENT | 2,524 of 2,524; narrow equal; metal 2,524 of 2,524 | `make equivalence-top`, `-narrow`, `-metal` |
 | hold buffers (plan) | slice 2,200, top 2,000 | 2,361 | 1,966 | `make hold-buffers` |
-| power (goal) | slice 26.0 mW, unit 130.0 mW | 22.73 mW | 117.41 mW (narrow 117.40) | sign-off |
+| power (goal) | slice 26.0 mW, unit 130.0 mW | 22.73 mW | 117.41 mW (narrow 117.40, metal 117.37) | sign-off |
 | cell area (goal) | top 5,850 um2 | 6,700.0 um2 | 5,604.9 um2 | sign-off |
 | die area (goal) | 14,500; 92,400; 83,100 um2 | 14,477.8 um2 | 92,381.2; narrow and metal 83,096.7 um2 | sign-off |
 | throughput, workload (goal) | 1,950 candidates per 1,000 cycles | - | 1,994 | bench |
 | throughput, eight shaders (goal) | 1,950 candidates per 1,000 cycles | - | 1,991 at every level (metal: 1,955 to 1,991 over seeds 1 to 10) | bench |
 | one slice (goal) | 990 candidates per 1,000 cycles | 957 (missed) | 957 (missed) | bench |
-| cell count | about 115,000 (150,210 at 24 rays) | 29,727 | 29,063 in the top's logic | sign-off |
+| cell count | about 115,000 (150,210 at 24 rays) | 29,727 | 29,063 in the top's logic (metal 29,150) | sign-off |
 
 ## Building
 
