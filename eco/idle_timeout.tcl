@@ -167,13 +167,14 @@ eco_move eco_bin7_not_written {
 # for the tree below.
 #
 # Every net that the change taps is one without wires above M4 where the function has one (the
-# layout buffers net5730 to net5734, net8805 for the reset's complement, bin 1's state bits),
+# layout buffers net5730 to net5734, net8805 for the reset's complement, net6064 and net6065 for
+# the reset, bin 1's state bits),
 # because a net that gains a pin is routed again on M2 to M4 alone and would lose its upper wires.
 # Bin 3's allocate has no such net, and it takes net5714, whose upper pieces the idle timeout's
 # branch cuts take away already.
 
 # Bin 0
-eco_gate spare_c029_nand20 {A net5730 B _09836_ Y eco_bin0_busy_clear}
+eco_gate spare_c029_nand20 {A net5730 B net6064 Y eco_bin0_busy_clear}
 eco_gate spare_c029_aoi210 {A1 spare_c029_flop0_q A2 eco_bin0_not_written B eco_bin0_busy_clear Y eco_bin0_busy_next}
 eco_gate spare_c029_flop0 {D eco_bin0_busy_next}
 eco_gate spare_c029_oai210 {A1 spare_c029_flop0_q A2 _29903_ B spare_c029_high Y eco_bin0_busy_open}
@@ -186,20 +187,20 @@ eco_gate spare_c042_nor20 {A spare_c042_flop0_q B _06499_ Y eco_bin1_busy_state0
 eco_gate spare_c042_nand20 {A eco_bin1_busy_state0 B _06500_ Y eco_bin1_busy_open_low}
 
 # Bin 2, with the AOI21 of cluster c041
-eco_gate spare_c043_nand20 {A _18925_ B _09836_ Y eco_bin2_busy_clear}
+eco_gate spare_c043_nand20 {A _18925_ B net6064 Y eco_bin2_busy_clear}
 eco_gate spare_c041_aoi210 {A1 spare_c043_flop0_q A2 eco_bin2_not_written B eco_bin2_busy_clear Y eco_bin2_busy_next}
 eco_gate spare_c043_flop0 {D eco_bin2_busy_next}
 eco_gate spare_c043_oai210 {A1 spare_c043_flop0_q A2 _29893_ B spare_c043_high Y eco_bin2_busy_open}
 
 # Bin 3
-eco_gate spare_c017_nand20 {A net5714 B _09836_ Y eco_bin3_busy_clear}
+eco_gate spare_c017_nand20 {A net5714 B net6064 Y eco_bin3_busy_clear}
 eco_gate spare_c017_aoi210 {A1 spare_c017_flop0_q A2 eco_bin3_not_written B eco_bin3_busy_clear Y eco_bin3_busy_next}
 eco_gate spare_c017_flop0 {D eco_bin3_busy_next}
 eco_gate spare_c017_xnor20 {A _28930_ Y eco_bin3_not_open}
 eco_gate spare_c017_oai210 {A1 spare_c017_flop0_q A2 eco_bin3_not_open B spare_c017_high Y eco_bin3_busy_open}
 
 # Bin 4
-eco_gate spare_c045_nand20 {A _18957_ B _09836_ Y eco_bin4_busy_clear}
+eco_gate spare_c045_nand20 {A _18957_ B net6065 Y eco_bin4_busy_clear}
 eco_gate spare_c045_aoi210 {A1 spare_c045_flop0_q A2 eco_bin4_not_written B eco_bin4_busy_clear Y eco_bin4_busy_next}
 eco_gate spare_c045_flop0 {D eco_bin4_busy_next}
 eco_gate spare_c045_oai210 {A1 spare_c045_flop0_q A2 _09362_ B spare_c045_high Y eco_bin4_busy_open}
@@ -214,7 +215,7 @@ eco_gate spare_c046_nand20 {A eco_bin5_busy B _09351_ Y eco_bin5_busy_open_low}
 
 # Bin 6
 eco_gate spare_c044_xnor20 {A net5734 Y eco_bin6_not_allocated}
-eco_gate spare_c047_nand20 {A eco_bin6_not_allocated B _09836_ Y eco_bin6_busy_clear}
+eco_gate spare_c047_nand20 {A eco_bin6_not_allocated B net6065 Y eco_bin6_busy_clear}
 eco_gate spare_c047_aoi210 {A1 spare_c047_flop0_q A2 eco_bin6_not_written B eco_bin6_busy_clear Y eco_bin6_busy_next}
 eco_gate spare_c047_flop0 {D eco_bin6_busy_next}
 eco_gate spare_c047_oai210 {A1 spare_c047_flop0_q A2 _29900_ B spare_c047_high Y eco_bin6_busy_open}
@@ -222,7 +223,7 @@ eco_gate spare_c047_oai210 {A1 spare_c047_flop0_q A2 _29900_ B spare_c047_high Y
 # Bin 7, with the AOI21 of cluster c044. Its allocate net has no complement, so the XNOR2 with
 # its input tied low inverts it.
 eco_gate spare_c048_xnor20 {A _19009_ Y eco_bin7_not_allocated}
-eco_gate spare_c048_nand20 {A eco_bin7_not_allocated B _09836_ Y eco_bin7_busy_clear}
+eco_gate spare_c048_nand20 {A eco_bin7_not_allocated B net6065 Y eco_bin7_busy_clear}
 eco_gate spare_c044_aoi210 {A1 spare_c048_flop0_q A2 eco_bin7_not_written B eco_bin7_busy_clear Y eco_bin7_busy_next}
 eco_gate spare_c048_flop0 {D eco_bin7_busy_next}
 eco_gate spare_c041_xnor20 {A _09135_ Y eco_bin7_not_open}

@@ -182,8 +182,11 @@ reaches. Lines from the reports::
 At ``hau_top_metal`` the sign-off reads setup +25.8 ps at SS, hold +7.6 ps at FF, power 117.37 mW and
 IR 0.76%. It fails the slew check at SS on nine pins of the core reset net ``_09836_``, the
 worst the spare NAND2 inputs of bins 6 and 7 at 330 ps against 250 ps: the change loads that
-net's INVx1 with six more inputs spread over the clusters. The fix, taking the reset from the
-buffered nets beside the bins (net6064, net6065), was found at the end of the run and is not made.
+net's INVx1 with six more inputs spread over the clusters. After the run the change takes the reset from the
+buffered nets beside the bins (net6064, net6065). On that layout ``signoff run --only
+electrical,frozen`` passes the slew check (19 of 21 items, the other two the pending rows that then
+had nothing under them and were removed), the frozen check counts 11 nets, the proof gives 2,524
+of 2,524 and the flow reads +3.5 ps of setup at SS. The full sign-off of the fixed level was not run.
 Its frozen check finds 12 nets changed on V4 and M5 and two (``_18924_`` and
 ``clk_gates_buffer_out``) on V5 to M7, and its bench passes every run, the eight-shader run at 1,991.
 

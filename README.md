@@ -35,11 +35,11 @@ mapping, its timing and masks. The [history](doc/history.rst) keeps the earlier 
 bd13743, 1.2 at 8a78627, 1.1, 1.0.1, 1.0).
 
 Open:
-- `hau_top_metal` fails the sign-off's slew check at SS on nine pins of the core reset net
-  `_09836_`, the worst the spare NAND2 inputs of bins 6 and 7 at 330 ps against 250 ps, because
-  that net's INVx1 now drives six more inputs spread over the clusters. The fix is to take the reset from the buffered nets beside the bins
-  (net6064, net6065, which have no wires above M4); it was found at the end of the release run and
-  has not been made or run.
+- `hau_top_metal` failed the release run's slew check at SS on nine pins of the core reset net
+  `_09836_` (330 ps against 250 ps), whose INVx1 the busy flags' clear gates loaded with six more
+  inputs. Commit after 6115043 takes the reset from the buffered nets net6064 and net6065 beside the
+  bins. On that layout `signoff run --only electrical,frozen` passes the slew check (frozen open on
+  11 nets) and the proof gives 2,524 of 2,524; the full sign-off of the fixed level was not run.
 - One slice retires fewer than one candidate a cycle: a ray's result takes a retirement cycle of
   its own, so the burst gives 957 candidates per 1,000 cycles against the locked 990. A second
   lane for the results reached 1,000 but grew the slice past its outline (14,809 against 14,500
