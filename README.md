@@ -37,14 +37,15 @@ bd13743, 1.2 at 8a78627, 1.1, 1.0.1, 1.0).
 Open:
 - `hau_top_metal` failed the release run's slew check at SS on nine pins of the core reset net
   `_09836_` (330 ps against 250 ps), whose INVx1 the busy flags' clear gates loaded with six more
-  inputs. Commit after 6115043 takes the reset from the buffered nets net6064 and net6065 beside the
+  inputs. Commit 025c485 takes the reset from the buffered nets net6064 and net6065 beside the
   bins. On that layout `signoff run --only electrical,frozen` passes the slew check (frozen open on
   11 nets) and the proof gives 2,524 of 2,524; the full sign-off of the fixed level was not run.
 - One slice retires fewer than one candidate a cycle: a ray's result takes a retirement cycle of
   its own, so the burst gives 957 candidates per 1,000 cycles against the locked 990. A second
   lane for the results reached 1,000 but grew the slice past its outline (14,809 against 14,500
   um2) and left the locked merger run without a reuse of its tag, so it is not in the design.
-- Masks from V4 up are not held at `hau_top_metal`: 12 nets change there. Nine are release 1.3's
+- Masks from V4 up are not held at `hau_top_metal`: 12 nets change there in the release run's
+  layout, 11 after the reset fix (which leaves `net4542` alone). Nine are release 1.3's
   (dead ends above M4 of cut branches, and two nets that gain a pin and are routed again on M2 to
   M4), one is the close net that the busy bins take over, and on two the router moved wires while
   it fitted the new ones: a via of the gated clock net `clk_gates_buffer_out` by 48 nm, and a new
