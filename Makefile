@@ -93,7 +93,7 @@ signoff:
 	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
 	$(MAKE) --no-print-directory check-own || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off passed at every level, with the proofs of the base top and the metal-only change against their RTL, the narrow outline's equivalence, the pins and the own checks"
+	echo "No level failed sign-off (each verdict above is PASS, or OPEN on the pending list's items alone); the proofs of the base top and the metal-only change against their RTL, the narrow outline's equivalence, the pins and the own checks passed"
 
 # Own sign-off checks
 OWN := $(BUILD)/own

@@ -19,13 +19,16 @@ Releases
      - Commit
      - What changed
    * - 1.4
-     - 6115043
+     - 5d34df7
      - The any-hit bins of ``hau_top_metal`` also close the oldest bin when all eight are open and
        busy (eight spare flops and their gates), which takes the eight-shader run from 1,821 to
        1,991 candidates per 1,000 cycles. ``scan_en`` is timed in the shift mode, and the
        coalescer's overrun and same-row assertions are back. The slice's 957 candidates per 1,000
-       cycles against 990 stays open, and ``hau_top_metal`` fails the slew check on the core reset
-       net that its busy flags load. Record:
+       cycles against 990 stays open. A first release run of 6115043 failed the slew check at
+       ``hau_top_metal`` on the core reset net that the busy flags' clear gates loaded; from
+       025c485 they take the buffered reset, and the release run of 5d34df7 gave SIGNOFF PASS at
+       the slice and SIGNOFF OPEN at the three top levels, open only on the slice's rate and the
+       held masks. Record:
        `Release 1.4: busy bins, timed scan enable, restored coalescer checks <../runs/2026-12-26-release-1.4.rst>`_.
    * - 1.3
      - bd13743

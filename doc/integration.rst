@@ -103,7 +103,7 @@ that ``axi_phase`` describes.
 The parent should expect the following insertion delay from the ``clk`` pin to the block's
 registers, so that it can balance the block with its neighbours. The figures are the earliest and
 latest sink in flat timing of the functional mode (``make check-flat``) in the release run of
-release 1.4 (commit 6115043). The three outlines share the clock tree, and the narrow outline's
+release 1.4 (commit 5d34df7). The three outlines share the clock tree, and the narrow outline's
 latest core sink is 0.1 ps later, with a skew of 42.3 ps at SS.
 
 =================  ======  ==========================  ==========
@@ -172,7 +172,8 @@ clk_core     426.0         264.8
 clk_axi      425.8         261.8
 ===========  ============  ============
 
-The narrow outline reads 0.1 ps more for ``clk_core``. So a candidate input with its 500 ps input
+For ``clk_core`` the narrow outline reads 0.1 ps more at both corners, and the metal-only level
+0.2 ps more at SS and 0.1 ps more at FF. So a candidate input with its 500 ps input
 delay must be valid 926.0 ps after the rising edge at ``clk`` at SS, and a shift-mode input with
 its 4,000 ps, 4,426.0 ps after it. On these layouts the thinnest hold at FF is +7.6 ps in every
 outline, between two of the intake's registers on the scan path, and the thinnest at an output is

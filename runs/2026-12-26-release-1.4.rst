@@ -152,9 +152,14 @@ the eight-shader run.
 Sign-off
 ========
 
-``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 6115043 with an empty build folder,
-from 20:03 UTC. ``--record`` wrote each level's figures into the clone's ``runs/signoff.csv``,
-which is committed, so the run's own record check reads N/A.
+Two release runs were made, each ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an
+empty build folder. ``--record`` wrote each level's figures into the clone's ``runs/signoff.csv``,
+which is committed, so each run's own record check reads N/A.
+
+First run: 6115043
+------------------
+
+The first ran from 20:03 UTC on 2026-12-26.
 
 ==================  ===========  ==========================================================
 Level               Verdict      Open or failed
@@ -186,9 +191,46 @@ net's INVx1 with six more inputs spread over the clusters. After the run the cha
 buffered nets beside the bins (net6064, net6065). On that layout ``signoff run --only
 electrical,frozen`` passes the slew check (19 of 21 items, the other two the pending rows that then
 had nothing under them and were removed), the frozen check counts 11 nets, the proof gives 2,524
-of 2,524 and the flow reads +3.5 ps of setup at SS. The full sign-off of the fixed level was not run.
-Its frozen check finds 12 nets changed on V4 and M5 and two (``_18924_`` and
-``clk_gates_buffer_out``) on V5 to M7, and its bench passes every run, the eight-shader run at 1,991.
+of 2,524 and the flow reads +3.5 ps of setup at SS.
+
+In the first run the frozen check found 12 nets changed on V4 and M5 and two (``_18924_`` and
+``clk_gates_buffer_out``) on V5 to M7, and the bench passed every run, the eight-shader run at
+1,991. The run's last steps (the metal proof, the pin comparison and the own checks) were stopped
+with the session and were run on the same layouts in the working checkout instead, where they
+passed.
+
+Second run: 5d34df7
+-------------------
+
+The second release run was of 5d34df7, whose design files are those of 025c485, from 01:19 UTC on
+2026-12-27. ``make signoff`` returned 0 after 19,530 s and ``make handoff`` after 172 s.
+
+==================  ===========  ==========================================================
+Level               Verdict      Open
+==================  ===========  ==========================================================
+hau_slice           PASS         27 passed
+hau_top             OPEN         28 passed; goals: slice 957 against 990 (pending)
+hau_top_narrow      OPEN         29 passed; goals: the same
+hau_top_metal       OPEN         28 passed; frozen: 11 nets from V4 up (pending); goals: slice
+==================  ===========  ==========================================================
+
+The slice, the base top and the narrow outline read as in the first run in every figure. At
+``hau_top_metal`` the electrical check passes its 19 items, setup at SS is +26.6 ps, hold at FF
++7.6 ps, power 117.37 mW, IR 0.76% (5.31 mV) on VDD, and wire length 621,153 um with 183 nets
+routed again. The frozen check lists ``_18881_``, ``_18924_``, ``_18939_``, ``_18940_``,
+``_18996_`` and six more on V4 and M5, and ``_18924_`` and ``clk_gates_buffer_out`` on V5 to M7;
+``net4542`` no longer changes (11 nets, counted again by comparing each net's wires and vias above M4
+with the narrow outline's). In the same run the metal proof decided 2,524 of 2,524 points, the
+pin comparison passed, and every own check passed; the flat check reads +3.5 ps of setup at SS and
++6.7 ps of hold at FF at ``hau_top_metal``, and ``scan_en`` reaches its latest ``SE`` pin 1,903.8 ps
+after the port at SS with +87.2 ps of hold at FF. ``signoff run --only lock`` passed at all four
+levels in the working checkout at 5d34df7. Lines from the metal level's report::
+
+    SIGNOFF OPEN hau_top_metal (not signed off): 28 passed; open: frozen, goals
+    PASS  electrical   19 of 19 items passed
+    setup_slack_func_SS_ns 0.026581, hold_slack_func_FF_ns 0.007641
+    fail layer/V5: 2 changes: _18924_ (VIA56 gone from 313.548 70.544), clk_gates_buffer_out (VIA56 new at 354.252 121.04)
+    2,524 of 2,524 compare points decided (295 outputs, 2,052 box pins, 177 register inputs), 6,787 registers a side
 
 Before and after
 ================
@@ -202,8 +244,8 @@ one slice, candidates per 1,000 cycles      957 (shown as 1,000)   957, pending
 scan_en paths timed                         none                   50,453 SE pins (flat)
 coalescer assertion kinds                   1                      3
 spares used at hau_top_metal                41                     89
-nets changed from V4 up at hau_top_metal    9                      12
-flow setup at SS, hau_top_metal             +0.6 ps                +3.0 ps
+nets changed from V4 up at hau_top_metal    9                      11
+flat setup at SS, hau_top_metal             +0.6 ps                +3.5 ps
 ==========================================  =====================  =====================
 
 Not run or not done: the top's sign-off does not time ``scan_en`` into the slices (their timing

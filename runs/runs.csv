@@ -58,4 +58,8 @@ release-1.3,hau_top_metal,"bd13743, metal-only change on the narrow outline",GDS
 release-1.4,hau_slice,"6115043, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off,+38.8 (sign-off),0,+6.2 (sign-off),0,0,"29,727","6,700"
 release-1.4,hau_top,"6115043, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off (OPEN: slice goal),+55.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
 release-1.4,hau_top_narrow,"6115043, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off (OPEN: slice goal),+57.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
-release-1.4,hau_top_metal,"6115043, metal-only change on the narrow outline, busy bins",GDS and sign-off (FAIL: held masks, slice goal),+25.8 (sign-off),0,+7.6 (sign-off),0,0,"29,150","5,605"
+release-1.4,hau_top_metal,"6115043, metal-only change on the narrow outline, busy bins",GDS and sign-off (FAIL: slew on the core reset net; OPEN: held masks, slice goal),+25.8 (sign-off),0,+7.6 (sign-off),0,0,"29,150","5,605"
+release-1.4-2,hau_slice,"5d34df7, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off,+38.8 (sign-off),0,+6.2 (sign-off),0,0,"29,727","6,700"
+release-1.4-2,hau_top,"5d34df7, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off (OPEN: slice goal),+55.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
+release-1.4-2,hau_top_narrow,"5d34df7, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off (OPEN: slice goal),+57.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
+release-1.4-2,hau_top_metal,"5d34df7, metal-only change on the narrow outline, busy bins cleared from the buffered reset",GDS and sign-off (OPEN: held masks, slice goal),+26.6 (sign-off),0,+7.6 (sign-off),0,0,"29,150","5,605"

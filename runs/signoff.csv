@@ -42,10 +42,10 @@ hau_top_metal,exceptions,1
 hau_top_metal,hold_slack_ns,0.007641
 hau_top_metal,period_ns,1.25
 hau_top_metal,power_mw,117.367
-hau_top_metal,setup_slack_ns,0.025803
+hau_top_metal,setup_slack_ns,0.026581
 hau_top_metal,synth_cells,29150
 hau_top_metal,timed_endpoints,37799
-hau_top_metal,wire_length_um,621137
+hau_top_metal,wire_length_um,621153
 hau_top_narrow,bench_candidates_per_1000_cycles,1994
 hau_top_narrow,bench_cycles,2827
 hau_top_narrow,bench_eight_shader_candidates_per_1000_cycles,1991

@@ -18,44 +18,38 @@ timers. [doc/images](doc/images) holds the base top, the narrow outline and the 
 
 ## Status
 
-**Release 1.4 is commit 6115043, and it is not signed off: `hau_top_metal` fails on slew and two
-items are open.** It keeps the layouts of release 1.3 for the slice, the base top and the narrow
-outline, and changes the metal-only level `hau_top_metal`: besides the idle timeout, the any-hit
-bins close the oldest open bin when all eight are open and busy, which brings the eight-shader run
-from 1,821 to 1,991 candidates per 1,000 cycles. `scan_en` is now timed in the shift mode, and the
-coalescer's overrun and same-row assertions are back. In a fresh clone, `make signoff
-SIGNOFF_FLAGS=--record` started at 20:03 UTC on 2026-12-26 and gave SIGNOFF PASS at `hau_slice` (27
-checks), and SIGNOFF OPEN at `hau_top` (28 passed) and `hau_top_narrow` (29 passed), open only on
-the slice's retirement rate, a goal of the top's limits; the top's proof (2,524 of 2,524) and the
-narrow outline's passed. The same run gave SIGNOFF FAIL at `hau_top_metal` (27 passed; open: frozen,
-goals; failed: electrical), failing on the slew of nine pins of the core reset net and open on the
-held masks and the slice goal, with +25.8 ps of setup at SS and +7.6 ps of hold at FF. The [release
+**Release 1.4 is commit 5d34df7. The slice is signed off; the three top levels are open only on
+listed items.** It keeps the layouts of release 1.3 for the slice, the base top and the
+narrow outline, and changes the metal-only level `hau_top_metal`: besides the idle timeout, the
+any-hit bins close the oldest open bin when all eight are open and busy, which brings the
+eight-shader run from 1,821 to 1,991 candidates per 1,000 cycles. `scan_en` is now timed in the
+shift mode, and the coalescer's overrun and same-row assertions are back. In a fresh clone, `make
+signoff SIGNOFF_FLAGS=--record` started at 01:19 UTC on 2026-12-27 and gave SIGNOFF PASS at
+`hau_slice` (27 checks), and SIGNOFF OPEN at `hau_top` (28 passed), `hau_top_narrow` (29 passed)
+and `hau_top_metal` (28 passed), open only on the pending items below: the slice's retirement rate
+at every top level, and the held masks at `hau_top_metal`. `hau_top_metal` reads +26.6 ps of setup
+at SS and +7.6 ps of hold at FF. The proofs (top and metal 2,524 of 2,524, narrow EQUIVALENT), the
+pin comparison and the own checks passed in the same run. The [release
 record](runs/2026-12-26-release-1.4.rst) gives the eight-shader analysis, the attempts, the change's
-mapping, its timing and masks. The [history](doc/history.rst) keeps the earlier releases (1.3 at
-bd13743, 1.2 at 8a78627, 1.1, 1.0.1, 1.0).
+mapping, its timing and masks, and the first release run of 6115043, which failed the slew check
+at `hau_top_metal`. The [history](doc/history.rst) keeps the earlier releases (1.3 at bd13743, 1.2
+at 8a78627, 1.1, 1.0.1, 1.0).
 
 Open:
-- `hau_top_metal` failed the release run's slew check at SS on nine pins of the core reset net
-  `_09836_` (330 ps against 250 ps), whose INVx1 the busy flags' clear gates loaded with six more
-  inputs. Commit 025c485 takes the reset from the buffered nets net6064 and net6065 beside the
-  bins. On that layout `signoff run --only electrical,frozen` passes the slew check (frozen open on
-  11 nets) and the proof gives 2,524 of 2,524; the full sign-off of the fixed level was not run.
 - One slice retires fewer than one candidate a cycle: a ray's result takes a retirement cycle of
   its own, so the burst gives 957 candidates per 1,000 cycles against the locked 990. A second
   lane for the results reached 1,000 but grew the slice past its outline (14,809 against 14,500
   um2) and left the locked merger run without a reuse of its tag, so it is not in the design.
-- Masks from V4 up are not held at `hau_top_metal`: 12 nets change there in the release run's
-  layout, 11 after the reset fix (which leaves `net4542` alone). Nine are release 1.3's
+- Masks from V4 up are not held at `hau_top_metal`: 11 nets change there. Nine are release 1.3's
   (dead ends above M4 of cut branches, and two nets that gain a pin and are routed again on M2 to
-  M4), one is the close net that the busy bins take over, and on two the router moved wires while
-  it fitted the new ones: a via of the gated clock net `clk_gates_buffer_out` by 48 nm, and a new
-  via on `net4542`.
+  M4), one is the close net that the busy bins take over, and on `clk_gates_buffer_out` the
+  router moved a via by 48 nm while it fitted the new wires.
 - The slice's hold buffers are 2,361, above the bar of 2,200; the count moves by hundreds with any
   change of placement (2,821 in a trial without spare flops).
 - The top's spares are 1.24% of its standard-cell area, above the aim of 1%, for the eight
   clusters beside the bins' timers.
-- Timing through the spares is thin: +3.0 ps of setup at SS in the flat check of
-  `hau_top_metal` (+25.8 ps at sign-off).
+- Timing through the spares is thin: +3.5 ps of setup at SS in the flat check of
+  `hau_top_metal` (+26.6 ps at sign-off).
 - The top's sign-off times `scan_en` to the top's own scan flops and gates only, because the
   slice's timing view is written from the functional constraints; the flat check times it into
   the slices (1,903.8 ps after the pin at worst, at SS).
@@ -71,13 +65,13 @@ Open:
 
 ## Targets
 
-From the release run of 6115043 (sign-off reports) and the own checks on its layouts. "narrow" and
+From the release run of 5d34df7 (sign-off reports) and the own checks on its layouts. "narrow" and
 "metal" give those levels where they differ from the base top.
 
 | target | limit | slice | top | check |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal +25.8), hold +7.6 ps (FF) | sign-off |
-| core clock, flat | 800 MHz at SS | - | setup +40.0 (narrow +40.9, metal +3.0), hold +24.8 ps (SS), +6.7 ps (FF) | `make check-flat` |
+| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal +26.6), hold +7.6 ps (FF) | sign-off |
+| core clock, flat | 800 MHz at SS | - | setup +40.0 (narrow +40.9, metal +3.5), hold +24.8 ps (SS), +6.7 ps (FF) | `make check-flat` |
 | scan_en, shift mode | 10 ns shift cycle | setup +2,182.6, hold +6.2 ps | flat: +3,941.7 ps setup, +86.1 ps hold; 1,903.8 ps after the pin at worst (SS) | sign-off, `make check-flat` |
 | clock insertion | 595 ps core, 715 ps AXI | - | 479.8 ps, 457.4 ps | `make check-flat` |
 | skew | 100 ps (plan: 60) | - | 42.1 ps SS, 41.0 ps FF; port skew 20.1 ps | `make check-flat`, sign-off |
@@ -87,7 +81,7 @@ From the release run of 6115043 (sign-off reports) and the own checks on its lay
 | scan, reset | chains shift; no unknown output | six chains; none | 28 chains; none (RTL and netlists) | `make check-scan`, `make check-reset` |
 | coverage, mutants | 90%; 85% and 70% | 99.3%, 96.7%; 30/30, 20/20 | 99.3%, 98.7%; 29/30, 19/20 | sign-off |
 | spare cells | about 0.5 to 1% of cells, reach 30 and 36 um | 24 clusters, 0.55%, 26.1 um | 49 clusters, 1.24%, 32.8 um; metal uses 89 | `make spare-cells` |
-| metal-only change | metal layers only, targets kept | - | 89 spares, 516 pins; masks from V4 up open (12 nets) | sign-off, `make check-pins` |
+| metal-only change | metal layers only, targets kept | - | 89 spares, 516 pins; masks from V4 up open (11 nets) | sign-off, `make check-pins` |
 | equivalence | every point | EQUIVALENT | 2,524 of 2,524; narrow equal; metal 2,524 of 2,524 | `make equivalence-top`, `-narrow`, `-metal` |
 | hold buffers (plan) | slice 2,200, top 2,000 | 2,361 | 1,966 | `make hold-buffers` |
 | power (goal) | slice 26.0 mW, unit 130.0 mW | 22.73 mW | 117.41 mW (narrow 117.40, metal 117.37) | sign-off |
