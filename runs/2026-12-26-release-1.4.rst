@@ -250,6 +250,6 @@ flat setup at SS, hau_top_metal             +0.6 ps                +3.5 ps
 
 Not run or not done: the top's sign-off does not time ``scan_en`` into the slices (their timing
 view has no arc from it); the second result lane is kept only as this record's description; the
-locked merger run's seeds 2 and 3 fail on the released RTL and are not in the bench; local CI ran
-at 2876a14 (passed in 1,603 s) and not again on the later commits, which touch the metal-only
-change, its patch comment and the documents only.
+locked merger run's seeds 2 and 3 fail on the released RTL and are not in the bench. Local CI
+(``.ci/run`` in a fresh clone with an empty environment and home) passed at 2876a14 in 1,603 s and
+at 5d34df7 in 1,772 s.
