@@ -1965,13 +1965,15 @@ module hau_tb;
   endtask
 
   // The workload with any-hits over eight shader records, one per bin, at about half a beat a
-  // cycle: shorter rays and more unknown states. Its window gives a second throughput figure.
+  // cycle: shorter rays and more unknown states. Its figure is the lowest of twenty consecutive
+  // windows of 2,000 cycles.
   task automatic run_eight_shaders();
     longint first_candidates;
     longint first_cycle;
     longint figure;
+    longint lowest;
 
-    cycle_limit = 9000;
+    cycle_limit = 50000;
     start_run();
     case_begin("eight shaders: the workload with any-hits over eight shader records");
     stream_defaults();
@@ -1982,11 +1984,17 @@ module hau_tb;
     gen_candidates_max = 10;
     stream_start();
     tick(500);
-    first_candidates = seen_candidates;
-    first_cycle = cycle;
-    tick(2000);
-    figure = (seen_candidates - first_candidates) * 1000 / (cycle - first_cycle);
-    $display("FIGURE eight_shader_candidates_per_1000_cycles %0d", figure);
+    lowest = 2000;
+    for (int window = 0; window < 20; window++) begin
+      first_candidates = seen_candidates;
+      first_cycle = cycle;
+      tick(2000);
+      figure = (seen_candidates - first_candidates) * 1000 / (cycle - first_cycle);
+      if (figure < lowest) begin
+        lowest = figure;
+      end
+    end
+    $display("FIGURE eight_shader_candidates_per_1000_cycles %0d", lowest);
     drain(3000, "eight shaders");
     check_counters("eight shaders");
   endtask
