@@ -392,8 +392,9 @@ Busy bin and scan enable review
 
 Release 1.3 was read against the requirements after it shipped, which gave findings B1 to B4. The
 plan of the fix, the busy bins of ``hau_top_metal`` and the timed ``scan_en``, was then read against
-the requirements and the documents, which gave B5 to B9. The covered-by column names the check or
-run, and the release 1.4 record gives their figures.
+the requirements and the documents, which gave B5 to B9. The eight-shader run's twenty windows then
+gave B10. The covered-by column names the check or run; the release 1.4 record gives the figures of
+B1 to B9, and the record of the six-busy rule those of B10.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +411,9 @@ run, and the release 1.4 record gives their figures.
        finds no bin for its drain and its waiting any-hit holds up its slice and the intake (1,821
        candidates per 1,000 cycles against 1,950).
      - serious
-     - Busy bins: with all eight open and busy, the oldest closes. 1,991, and 1,955 to 1,991 over
-       seeds 1 to 10.
+     - Busy bins: with at least six open and busy and none closed or launching, the oldest closes
+       (B10 gives the rule's first form and why it fell short). The lowest of twenty windows gives
+       1,985 at seed 1 and 1,978 to 1,990 over seeds 1 to 40.
      - ``+test=eight_shaders``, three ``+test=idle`` cases, ``hau_top_metal``'s goals
      - closed
    * - B2
@@ -454,8 +456,9 @@ run, and the release 1.4 record gives their figures.
      - "Eight shaders find a bin free when one fills its own" is false: with no bin free a full
        bin's shader still waits for the drain (38 of 56 full closures over ten seeds).
      - minor
-     - The statement now gives what the busy closures do: fewer full closures, shorter drains.
-     - ``+test=eight_shaders`` over ten seeds
+     - The statement now gives what the busy closures do: one or two bins mostly free, so the shader
+       of a closing bin waits for a drain only when none is free.
+     - ``+test=eight_shaders`` over 40 seeds
      - closed
    * - B8
      - "31 x T" misses BIN_TIMEOUT = 0 (31 cycles) and a BIN_TIMEOUT lowered while a bin is open.
@@ -469,4 +472,16 @@ run, and the release 1.4 record gives their figures.
      - minor
      - The table marks it as timed.
      - document reading
+     - closed
+   * - B10
+     - The busy rule closed the oldest bin only with all eight open and busy. A bin just allocated
+       is not busy, so the rule waited while a closed bin's shader held a new one, the eight bins
+       stayed in use and every closure left its shader without a bin until the drain. Release 1.4's
+       1,991 was one window at seed 1; the lowest of twenty windows is 1,918 there, and 1,855 to
+       1,944 over seeds 1 to 40.
+     - serious
+     - The rule counts busy open bins: at least six, with none closed or launching, closes the
+       oldest. Lowest windows 1,978 to 1,990 over seeds 1 to 40.
+     - ``+test=eight_shaders`` (lowest of twenty windows), three ``+test=idle`` cases, each failing
+       on release 1.4's RTL
      - closed

@@ -51,8 +51,9 @@ sees change with it:
 
 * An open bin takes a new BIN_TIMEOUT at its next entry, where in the narrow outline it keeps the
   value that it was loaded with.
-* When all eight bins are open and busy, the oldest closes without waiting for a new shader, so
-  batches of a steady stream of eight shaders are shorter than 32.
+* When at least six bins are open and busy and none is closed or launching, the oldest closes
+  without waiting for a new shader, so batches of a steady stream of many shaders are shorter than
+  32 (7.6 beats on average in the eight-shader run) and one or two bins are mostly free.
 * An any-hit can wait in a bin for up to 31 times the largest BIN_TIMEOUT in force while the bin is
   open (0 counts as 1), 1,984 core cycles at the reset value of 64, against at most T cycles in the
   narrow outline. A consumer that waits for

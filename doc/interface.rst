@@ -280,11 +280,13 @@ while the bin is open (0 counts as 1), 1,984 core cycles at the reset value of 6
 
 Because the idle timeout keeps every bin of a steady stream open, ``hau_top_metal`` also closes
 bins that are busy. A bin becomes busy when it takes an entry in a later cycle than its first, and
-stays busy until it is allocated again. When all eight bins are open and busy, the oldest open bin
-closes without waiting for a new shader. Under steady traffic of eight shaders, bins then close
-before they fill more often than they fill, but a shader whose bin fills still waits for that bin's
-drain, up to about 33 cycles. Eight bins that hold only their first entries never close this way
-and wait for a ninth shader as below.
+stays busy until it is allocated again. When at least six bins are open and busy and no bin is
+closed or launching, the oldest open bin closes without waiting for a new shader, whether it is busy
+or not, and no other bin closes this way until that one is free again. Under steady traffic of eight
+shaders one or two bins are then free or draining, so a shader whose bin closes, full or busy, finds
+a bin free for its next any-hit in most cycles. When none is free it waits for a bin to drain, up to
+about 33 cycles. Bins that hold only their first entries, or fewer than six busy bins beside them,
+never close this way and wait for a ninth shader as below.
 
 Registers
 =========
@@ -548,7 +550,7 @@ marked C1 to C5 are the second review's cases, as the design review records them
      - While no bin is closed or launching, the oldest open bin (the one opened earliest) is closed
        and launches. Otherwise no bin is closed. Either way the new shader waits until a bin is
        free, and progress never depends on the timeout. At ``hau_top_metal`` the oldest bin may
-       already have closed because every bin was busy.
+       already have closed because six bins were busy.
      - Shaders 0 to 7 open, an any-hit of shader 8.
    * - A context outside ``RAYS_PER_SLICE``, or a second ray on a live context
      - Dropped and counted as set out under Ownership. The live ray's result is unaffected.

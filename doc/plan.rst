@@ -678,8 +678,9 @@ candidates on a tag retire, about 18 of the 32 tags are in use.
 The locked goal is at least 1,950 candidates per 1,000 cycles, 97.5% of the port rate, in two runs
 of the testbench: the workload, and the eight-shader run, which spreads its any-hits over one
 shader record per bin. In both, each port offers a beat every cycle to rays in all four slices, four
-candidates share each block and returns come after 8 to 24 cycles. The figure is counted over 2,000
-cycles after the first 500.
+candidates share each block and returns come after 8 to 24 cycles. The workload's figure is counted
+over 2,000 cycles after the first 500. The eight-shader run keeps its stimulus for twenty
+consecutive windows of 2,000 cycles after the first 500, and its figure is the lowest window.
 
 ==================================  ===============  ================
 Setting                             Workload         Eight-shader run
@@ -820,31 +821,34 @@ The narrow outline ships with one late change, made in the metal layers alone as
 ``hau_top_metal``. BIN_TIMEOUT becomes an idle timeout (interface specification, Any-hit batches).
 In the RTL it is two conditions in the coalescer, given as a patch in ``eco/``: a bin's timer loads
 again on every write into the bin, not only when it is allocated, and its timer closes an open bin
-only in a cycle with no write into it. The idle timeout keeps every bin of a steady stream open, so
-with eight shaders in the eight bins a full bin's shader found no bin for the 33 cycles of its
-drain, and its waiting any-hit held up its slice and then the intake (1,821 candidates per 1,000
-cycles in the eight-shader run). The patch therefore also keeps a busy flag per bin, set by an entry
-in a later cycle than the bin's first and cleared when the bin is allocated, and closes the oldest
-open bin when all eight are open and busy. Bins then close before they fill more often than they
-fill (6 full closures against 15 in the run's first seed), and the run gives 1,991, and 1,955 to
-1,991 over seeds 1 to 10. A shader whose bin fills still waits for its drain. The testbench's patch adds the directed tests of the idle timeout and the busy bins. Make applies both to copies and synthesizes the patched RTL, whose netlist the sign-off's
-equivalence check compares with the ECO's.
+only in a cycle with no write into it. The idle timeout keeps every bin of a steady stream open, and
+with all eight bins in use a shader whose bin closes finds no bin until one has drained, while its
+waiting any-hit holds up its slice and then the intake. The patch therefore also keeps a busy flag
+per bin, set by an entry in a later cycle than the bin's first and cleared when the bin is
+allocated, and closes the oldest open bin when at least six bins are open and busy and none is
+closed or launching. Bins then close while one or two are still free, so the shader of a closing bin
+mostly finds a free bin for its next any-hit. The eight-shader run's lowest window gives 1,985 at
+seed 1 and 1,978 to 1,990 over seeds 1 to 40, with a mean batch of 7.6 beats at seed 1 (5.5 with the
+first-entry timeout, whose lowest windows are 1,982 to 1,989). The testbench's patch adds the
+directed tests of the idle timeout and the busy bins. Make applies both to copies and synthesizes
+the patched RTL, whose netlist the sign-off's equivalence check compares with the ECO's.
 
 The ECO starts from the narrow outline's final database and changes connections only. Per bin it
 decodes the write into the bin in one spare gate (an OR2, or an AND2 of the complements where the
 decode terms exist only inverted), drives the timer's select pins from a spare buffer and inverter
-of it, and gates the timer's expiry with it in a NOR2 or AND2. Each bin's busy flag is a spare
-flop of a nearby cluster, loaded through an AOI21 of its own output and the write decode, whose
-clear input is the allocate net ORed with the core reset. The change taps, for each function, a net
+of it, and gates the timer's expiry with it in a NOR2 or AND2. Each bin's busy flag is a spare flop
+of a nearby cluster, loaded through an AOI21 of its own output and the write decode, whose clear
+input is the allocate net ORed with the core reset. The change taps, for each function, a net
 without wires above M4 where one exists, because a net that gains a pin is routed again on M2 to M4
-alone. A tree of spare gates
-ANDs the flags with the bins' open decodes and ORs the result into the close of the oldest bin,
-taking that net over from its AND3. A net that loses a pin loses only the wire branch that led to
-it, cut on M1 to M4, and the nets that gain a pin are routed on M2 to M4. No cell is added, moved or
-resized. The sign-off's frozen check holds the base layers, the pins, the outline and the clock tree
-to the narrow outline's, and the layers from V4 up as well. These are not held yet: where a cut
-branch hung from a via up to M5, the router takes away the dead end above M4, as the integration
-notes list, and that item stands open in the pending list.
+alone. Spare gates AND each flag with its bin's open decode, find whether at least six of the eight
+are set (over four pairs of bins, with cluster c013 south of the bins' clusters for the gates that
+those have no more of), AND that with the launch-pending net's complement and OR the result into the
+close of the oldest bin, taking that net over from its AND3. A net that loses a pin loses only the
+wire branch that led to it, cut on M1 to M4, and the nets that gain a pin are routed on M2 to M4. No
+cell is added, moved or resized. The sign-off's frozen check holds the base layers, the pins, the
+outline and the clock tree to the narrow outline's, and the layers from V4 up as well. These are not
+held yet: where a cut branch hung from a via up to M5, the router takes away the dead end above M4,
+as the integration notes list, and that item stands open in the pending list.
 
 Status
 ======

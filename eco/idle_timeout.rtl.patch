@@ -5,30 +5,38 @@
  // any-hits from the slice buffers in round-robin order, the second only when it writes the other
  // pair and stays inside its bin. A bin closes when full, when its timeout runs out, or as the
 -// oldest open bin when a new shader finds no free bin, and the launcher then drains it.
-+// oldest open bin when a new shader finds no free bin or every bin is open and busy, and the
-+// launcher then drains it.
++// oldest open bin when a new shader finds no free bin or at least six bins are open and busy,
++// and the launcher then drains it.
  module hau_coalescer
    import hau_pkg::*;
  (
-@@ -218,6 +219,7 @@
+@@ -218,6 +219,15 @@
    logic [4:0] second_position;
    logic       close_oldest;
    logic       same_shader;
 +  logic [7:0] busy;
++  logic [3:0] busy_open_count;
++
++  always_comb begin
++    busy_open_count = '0;
++    for (int bin = 0; bin < 8; bin++) begin
++      busy_open_count = busy_open_count + 4'(busy[bin] && bin_open[bin]);
++    end
++  end
  
    assign same_shader = head_shader[first_slice] == head_shader[second_slice];
  
-@@ -241,6 +243,9 @@
+@@ -241,6 +251,9 @@
          close_oldest = !launch_pending;
        end
      end
-+    if (!any_free && !launch_pending && (busy | ~bin_open) == 8'hFF) begin
++    if (!launch_pending && busy_open_count >= 4'd6) begin
 +      close_oldest = 1'b1;
 +    end
  
      take_second = 1'b0;
      allocate_second = 1'b0;
-@@ -289,6 +294,7 @@
+@@ -289,6 +302,7 @@
    logic [1:0] increment [8];
    logic [7:0] full;
    logic [7:0] expired;
@@ -36,7 +44,7 @@
    logic [15:0] timer_start;
  
    assign timer_start = bin_timeout == '0 ? 16'd1 : bin_timeout;
-@@ -300,7 +306,10 @@
+@@ -300,7 +314,10 @@
                      || (take_second && allocate_second && second_bin == 3'(bin));
        full[bin] = (bin_count[bin] == 6'd31 && increment[bin] == 2'd1)
                  || (bin_count[bin] == 6'd30 && increment[bin] == 2'd2);
@@ -48,14 +56,15 @@
      end
    end
  
-@@ -358,10 +367,26 @@
+@@ -358,10 +375,27 @@
      end
    end
  
 +  // Busy bins. A bin is busy from an entry in a later cycle than its first until it is
-+  // allocated again. With every bin open and busy, the oldest closes without waiting for a new
-+  // shader, so that under steady traffic of eight shaders bins close before they fill and a new
-+  // shader finds a bin free more often.
++  // allocated again. With at least six bins open and busy and none closed or launching, the oldest
++  // open bin closes without waiting for a new shader. Under steady traffic of eight shaders about
++  // two bins are then free or draining, so a shader whose bin closes mostly finds a free bin for
++  // its next any-hit instead of waiting for its old bin's drain.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      busy <= '0;

@@ -8,7 +8,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -2678,6 +2679,411 @@
+@@ -2686,6 +2687,403 @@
      check_counters("any-hit cases");
    endtask
  
@@ -365,52 +365,44 @@
 +
 +    // Busy bins. BIN_TIMEOUT is out of reach here, so no bin can close on its timer. Shader
 +    // F0 + n goes through slice n mod 4, and every entry is returned tens of cycles after the one
-+    // before, so each second entry comes in a later cycle than its bin's first.
-+    case_begin("idle: eight busy bins close the oldest without a ninth shader");
++    // before, so each second entry comes in a later cycle than its bin's first. The oldest open bin
++    // closes once at least six bins are open and busy and none is closed or launching.
++    case_begin("idle: six busy bins close the oldest without a ninth shader");
 +    set_timeout(16'hFFFF);
-+    for (int round = 0; round < 2; round++) begin
-+      for (int index = 0; index < 8; index++) begin
-+        idle_entry(8'(8'hF0 + index), index % 4, 12 + 3 * round + index / 4, "eight busy", at);
-+      end
++    for (int index = 0; index < 8; index++) begin
++      idle_entry(8'(8'hF0 + index), index % 4, 12 + index / 4, "six busy", at);
 +    end
-+    idle_expect_busy("eight busy", 8'hF0, 2, at);
++    for (int index = 0; index < 5; index++) begin
++      idle_entry(8'(8'hF0 + index), index % 4, 15 + index / 4, "six busy", at);
++    end
++    idle_expect_none("six busy, five busy bins keep every bin open", 300);
++    idle_entry(8'hF5, 1, 16, "six busy", at);
++    idle_expect_busy("six busy", 8'hF0, 2, at);
++    idle_expect_none("six busy, five busy bins left open", 300);
 +
-+    // F8 takes the freed bin with one entry, so no bin closes until its second entry. The other
-+    // seven stay busy, because only an allocation clears a bin's busy state.
++    // F8 takes the freed bin 0 with one entry. Bin 0 was busy before it closed, and only the
++    // allocation clears that, so no bin closes until F8's second entry makes six busy bins again.
 +    case_begin("idle: a bin stays busy until it is allocated again");
 +    idle_entry(8'hF8, 0, 18, "busy kept", at);
 +    idle_expect_none("busy kept, new bin not busy yet", 300);
 +    idle_entry(8'hF8, 0, 19, "busy kept", at);
 +    idle_expect_busy("busy kept", 8'hF1, 2, at);
-+    shaders.delete();
-+    beats.delete();
-+    for (int index = 2; index < 9; index++) begin
-+      shaders.push_back(8'(8'hF0 + index));
-+      beats.push_back(2);
-+    end
-+    idle_flush("busy kept", shaders, beats);
-+    idle_finish("busy kept");
++    idle_expect_none("busy kept, five busy bins left open", 300);
 +
-+    case_begin("idle: a bin with only its first entry keeps seven busy bins open");
-+    for (int index = 0; index < 8; index++) begin
-+      idle_entry(8'(8'hC0 + index), index % 4, 12 + index / 4, "seven busy", at);
-+    end
-+    for (int index = 0; index < 8; index++) begin
-+      if (index != 5) begin
-+        idle_entry(8'(8'hC0 + index), index % 4, 15 + index / 4, "seven busy", at);
-+      end
-+    end
-+    idle_expect_none("seven busy", 300);
-+    idle_entry(8'hC5, 1, 18, "seven busy", at);
-+    idle_expect_busy("seven busy, then eight", 8'hC0, 2, at);
++    // Bin 1 is free now, and seven bins are open with five busy. F6's second entry makes six, and
++    // the oldest closes although a bin is free.
++    case_begin("idle: six busy bins close the oldest while a bin is free");
++    idle_entry(8'hF6, 2, 16, "with a free bin", at);
++    idle_expect_busy("with a free bin", 8'hF2, 2, at);
++    idle_expect_none("with a free bin, five busy bins left open", 300);
 +    shaders.delete();
 +    beats.delete();
-+    for (int index = 1; index < 8; index++) begin
-+      shaders.push_back(8'(8'hC0 + index));
-+      beats.push_back(2);
++    for (int index = 3; index < 9; index++) begin
++      shaders.push_back(8'(8'hF0 + index));
++      beats.push_back(index == 7 ? 1 : 2);
 +    end
-+    idle_flush("seven busy", shaders, beats);
-+    idle_finish("seven busy");
++    idle_flush("with a free bin", shaders, beats);
++    idle_finish("with a free bin");
 +
 +    set_timeout(64);
 +    stream_defaults();

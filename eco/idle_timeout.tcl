@@ -229,14 +229,35 @@ eco_gate spare_c048_flop0 {D eco_bin7_busy_next}
 eco_gate spare_c041_xnor20 {A _09135_ Y eco_bin7_not_open}
 eco_gate spare_c048_oai210 {A1 spare_c048_flop0_q A2 eco_bin7_not_open B spare_c048_high Y eco_bin7_busy_open}
 
-# Every bin open and busy, ORed into the close of the oldest bin. The OR takes over the close
-# net (_29892_) from its AND3, so that the net's eight loads keep their wires.
-eco_gate spare_c016_nor20 {A eco_bin1_busy_open_low B eco_bin5_busy_open_low Y eco_busy_15}
-eco_gate spare_c016_nand20 {A eco_bin0_busy_open B eco_busy_15 Y eco_busy_015_low}
-eco_gate spare_c016_aoi210 {A1 eco_bin3_busy_open A2 eco_bin4_busy_open Y eco_busy_34_low}
-eco_gate spare_c016_oai210 {A1 eco_busy_015_low A2 eco_busy_34_low B spare_c016_high Y eco_busy_01345}
-eco_gate spare_c047_and20 {A eco_bin2_busy_open B eco_bin7_busy_open Y eco_busy_27}
-eco_gate spare_c044_and20 {A eco_bin6_busy_open B eco_busy_27 Y eco_busy_267}
-eco_gate spare_c016_and20 {A eco_busy_01345 B eco_busy_267 Y eco_all_busy}
+# At least six bins open and busy, with no bin closed or launching, ORed into the close of the
+# oldest bin. The eight busy-and-open signals (bins 1 and 5 in complement) form four pairs, A (bins
+# 0 and 3), B (2 and 4), C (6 and 7) and D (1 and 5), each with a flag that neither of its bins is
+# missing. Six or more are busy when at most one pair misses a bin, or when at most two pairs miss
+# one and no pair misses both. The first two terms count the pairs that miss a bin (at most one,
+# at most two), the third finds a pair that misses both, and the close then takes the complement
+# of the launch-pending net (_29891_), which the waiting shader's close has from its AND3. The OR
+# takes over the close net (_29892_) from that AND3, so that the net's eight loads keep their
+# wires. Cluster c013, south of the bins' clusters, gives the gates that these have no more of.
+eco_gate spare_c016_and20 {A eco_bin0_busy_open B eco_bin3_busy_open Y eco_pair03_full}
+eco_gate spare_c041_and20 {A eco_bin2_busy_open B eco_bin4_busy_open Y eco_pair24_full}
+eco_gate spare_c048_and20 {A eco_bin6_busy_open B eco_bin7_busy_open Y eco_pair67_full}
+eco_gate spare_c042_oai210 {A1 eco_bin1_busy_open_low A2 eco_bin5_busy_open_low B spare_c042_high Y eco_pair15_full}
+eco_gate spare_c016_nand20 {A eco_pair03_full B eco_pair24_full Y eco_pairs_ab_some}
+eco_gate spare_c016_nor20 {A eco_pair03_full B eco_pair24_full Y eco_pairs_ab_both}
+eco_gate spare_c044_nand20 {A eco_pair67_full B eco_pair15_full Y eco_pairs_cd_some}
+eco_gate spare_c043_nor20 {A eco_pair67_full B eco_pair15_full Y eco_pairs_cd_both}
+eco_gate spare_c044_and20 {A eco_pairs_cd_both B eco_pairs_ab_some Y eco_pairs_cd_ab}
+eco_gate spare_c016_aoi210 {A1 eco_pairs_ab_both A2 eco_pairs_cd_some B eco_pairs_cd_ab Y eco_pairs_two}
+eco_gate spare_c013_or20 {A eco_pairs_ab_both B eco_pairs_cd_both Y eco_pairs_both}
+eco_gate spare_c013_aoi210 {A1 eco_pairs_ab_some A2 eco_pairs_cd_some B eco_pairs_both Y eco_pairs_one}
+eco_gate spare_c016_xnor20 {A eco_bin0_busy_open B eco_bin3_busy_open Y eco_pair03_same}
+eco_gate spare_c042_xnor20 {A eco_pair03_same B eco_pair03_full Y eco_pair03_any}
+eco_gate spare_c016_oai210 {A1 eco_bin2_busy_open A2 eco_bin4_busy_open B eco_pair03_any Y eco_pairs_ab_empty}
+eco_gate spare_c013_nand20 {A eco_bin1_busy_open_low B eco_bin5_busy_open_low Y eco_pair15_any}
+eco_gate spare_c013_oai210 {A1 eco_bin6_busy_open A2 eco_bin7_busy_open B eco_pair15_any Y eco_pairs_cd_empty}
+eco_gate spare_c013_nor20 {A eco_pairs_ab_empty B eco_pairs_cd_empty Y eco_pairs_none_empty}
+eco_gate spare_c013_and20 {A eco_pairs_two B eco_pairs_none_empty Y eco_busy_six_of_two}
+eco_gate spare_c044_oai210 {A1 eco_pairs_one A2 eco_busy_six_of_two B _29891_ Y eco_busy_close_low}
+eco_gate spare_c016_inv0 {A eco_busy_close_low Y eco_busy_close}
 eco_move eco_close_waiting {_52221_/Y}
-eco_gate spare_c016_or20 {A eco_close_waiting B eco_all_busy Y _29892_}
+eco_gate spare_c016_or20 {A eco_close_waiting B eco_busy_close Y _29892_}
