@@ -13,9 +13,9 @@ Outlines
 The block comes in two outlines, and the narrow one in two versions. The base is a 2:1 rectangle.
 The narrow outline drops a strip of 43.2 um along the east edge, which is a tenth of the base width
 (42.984 um) rounded up to the 1.08 um die grid. ``hau_top_metal`` is the narrow outline with the
-late change to the any-hit bins made in its metal layers, and it is the layout that ships. The
-base and the narrow outline are signed off, and ``hau_top_metal`` is signed off but for its held
-masks (see below).
+late change to the any-hit bins made in its metal layers, and it is the layout that ships. Each
+top level is signed off but for the slice's retirement rate, which the pending list gives, and
+``hau_top_metal`` also but for its held masks (see below).
 
 =============================  ==================  ==================  ==================
 Figure                         Base                Narrow              Metal-only change
@@ -24,10 +24,10 @@ Die (um)                       429.84 x 214.92     386.64 x 214.92     386.64 x 
 Die area (um2)                 92,381.2            83,096.7            83,096.7
 East edge at x (um)            429.84              386.64              386.64
 M9 supply strap pairs          40                  36                  36
-Setup slack, SS                +55.7 ps            +57.7 ps            +18.1 ps
+Setup slack, SS                +55.7 ps            +57.7 ps            +25.1 ps
 Hold slack, FF                 +7.6 ps             +7.6 ps             +7.6 ps
-Power, workload at TT          117.41 mW           117.40 mW           117.37 mW
-Sign-off run                   release 1.3         release 1.3         release 1.3
+Power, workload at TT          117.41 mW           117.40 mW           117.39 mW
+Sign-off run                   release 1.4         release 1.4         commit bb17706
 =============================  ==================  ==================  ==================
 
 The narrow outline is an ECO on the base's routed database (``make narrow-final``, built in
@@ -44,10 +44,12 @@ The metal-only change
 ``hau_top_metal`` is the narrow outline with one late change to the any-hit bins, made in the metal
 layers alone (``make metal-final``, built in ``build/hau_top_metal``). It is the layout that ships.
 Its base layers, pins, outline and clock tree are the narrow outline's, and spare gates in the base
-layers carry the new logic. The masks from V4 up are not yet held: nine nets that lose pins to the
-change also lose the dead ends of their wires above M4, as the release record sets out. The change turns BIN_TIMEOUT into an idle
-timeout, as the interface specification sets out under Any-hit batches. Three things that the chip
-sees change with it:
+layers carry the new logic. The masks from V4 up are not yet held: 12 nets change there, as the
+record of the six-busy rule sets out. Nine are the idle timeout's (dead ends above M4 of wire
+branches cut on M1 to M4, and two nets that gain a pin and are routed again on M2 to M4), one is the
+close net that the busy bins take over, and the router moved two while it fitted the new wires. The
+change turns BIN_TIMEOUT into an idle timeout, as the interface specification sets out under Any-hit
+batches. Three things that the chip sees change with it:
 
 * An open bin takes a new BIN_TIMEOUT at its next entry, where in the narrow outline it keeps the
   value that it was loaded with.

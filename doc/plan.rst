@@ -902,3 +902,8 @@ Release 1.4 changes ``rtl/`` only in the coalescer's assertions, which come back
 reset; the synthesized netlist is the same. Its design change is in the metal-only level: the busy
 bins in ``eco/idle_timeout.rtl.patch`` and the change script, and the shift mode's timing of
 ``scan_en`` in the constraints.
+
+After release 1.4 the metal-only level's busy rule changed, in its RTL patch, its testbench patch
+and its change script alone: the oldest open bin closes once at least six bins are open and busy
+and none is closed or launching (commit 0d7fcb8). ``rtl/`` is unchanged, and the other levels keep
+their layouts.

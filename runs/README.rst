@@ -35,3 +35,4 @@ Records
 - `Release 1.2: make signoff from a clean checkout <2026-12-25-release-1.2.rst>`_
 - `Release 1.3: spare cells and a metal-only change <2026-12-26-release-1.3.rst>`_
 - `Release 1.4: busy bins, timed scan enable, restored coalescer checks <2026-12-26-release-1.4.rst>`_
+- `hau_top_metal: six busy bins close the oldest open bin <2026-12-27-six-busy-bins.rst>`_

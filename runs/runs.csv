@@ -58,8 +58,14 @@ release-1.3,hau_top_metal,"bd13743, metal-only change on the narrow outline",GDS
 release-1.4,hau_slice,"6115043, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off,+38.8 (sign-off),0,+6.2 (sign-off),0,0,"29,727","6,700"
 release-1.4,hau_top,"6115043, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off (OPEN: slice goal),+55.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
 release-1.4,hau_top_narrow,"6115043, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off (OPEN: slice goal),+57.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
-release-1.4,hau_top_metal,"6115043, metal-only change on the narrow outline, busy bins",GDS and sign-off (FAIL: slew on the core reset net; OPEN: held masks, slice goal),+25.8 (sign-off),0,+7.6 (sign-off),0,0,"29,150","5,605"
+release-1.4,hau_top_metal,"6115043, metal-only change on the narrow outline, busy bins","GDS and sign-off (FAIL: slew on the core reset net; OPEN: held masks, slice goal)",+25.8 (sign-off),0,+7.6 (sign-off),0,0,"29,150","5,605"
 release-1.4-2,hau_slice,"5d34df7, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off,+38.8 (sign-off),0,+6.2 (sign-off),0,0,"29,727","6,700"
 release-1.4-2,hau_top,"5d34df7, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off (OPEN: slice goal),+55.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
 release-1.4-2,hau_top_narrow,"5d34df7, make signoff from a clean checkout, layout equal to release 1.3",GDS and sign-off (OPEN: slice goal),+57.7 (sign-off),0,+7.6 (sign-off),0,0,"29,063","5,605"
-release-1.4-2,hau_top_metal,"5d34df7, metal-only change on the narrow outline, busy bins cleared from the buffered reset",GDS and sign-off (OPEN: held masks, slice goal),+26.6 (sign-off),0,+7.6 (sign-off),0,0,"29,150","5,605"
+release-1.4-2,hau_top_metal,"5d34df7, metal-only change on the narrow outline, busy bins cleared from the buffered reset","GDS and sign-off (OPEN: held masks, slice goal)",+26.6 (sign-off),0,+7.6 (sign-off),0,0,"29,150","5,605"
+six-busy-eco-a,hau_top_metal,"six busy bins, pair A's OR from the OR2 of cluster c029",metal ECO (flow timing; 12 nets from V4 up),+0.9,0,+7.6,0,0,"29,158","5,605"
+six-busy-eco-b,hau_top_metal,"six busy bins, pair A's OR from two XNOR2 (0d7fcb8)",metal ECO (flow timing; 12 nets from V4 up),+2.6,0,+7.6,0,0,"29,158","5,605"
+six-busy-eco-c,hau_top_metal,"as six-busy-eco-b, the AND2 of at most two pairs in cluster c047",metal ECO (flow timing; 15 nets from V4 up),+1.7,0,+7.6,0,0,"29,158","5,605"
+six-busy-1,hau_top_metal,"0d7fcb8, six busy bins, in the working build",GDS and sign-off (FAIL: levels with no whole slice run in the build; goals with a stale pending row),+25.1 (sign-off),0,+7.6 (sign-off),0,0,"29,158","5,605"
+six-busy-2,hau_slice,"bb17706, layout of release 1.4",GDS and sign-off,+38.8 (sign-off),0,+6.2 (sign-off),0,0,"29,727","6,700"
+six-busy-2,hau_top_metal,"bb17706, six busy bins","GDS and sign-off (OPEN: held masks, slice goal)",+25.1 (sign-off),0,+7.6 (sign-off),0,0,"29,158","5,605"

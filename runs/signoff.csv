@@ -31,8 +31,8 @@ hau_top,synth_cells,29063
 hau_top,timed_endpoints,37783
 hau_top,wire_length_um,623978
 hau_top_metal,bench_candidates_per_1000_cycles,1994
-hau_top_metal,bench_cycles,2845
-hau_top_metal,bench_eight_shader_candidates_per_1000_cycles,1991
+hau_top_metal,bench_cycles,2833
+hau_top_metal,bench_eight_shader_candidates_per_1000_cycles,1985
 hau_top_metal,bench_slice_candidates_per_1000_cycles,957
 hau_top_metal,cell_area_um2,5604.89
 hau_top_metal,core_area_um2,81802
@@ -41,11 +41,11 @@ hau_top_metal,excepted_endpoints,0
 hau_top_metal,exceptions,1
 hau_top_metal,hold_slack_ns,0.007641
 hau_top_metal,period_ns,1.25
-hau_top_metal,power_mw,117.367
-hau_top_metal,setup_slack_ns,0.026581
-hau_top_metal,synth_cells,29150
+hau_top_metal,power_mw,117.393
+hau_top_metal,setup_slack_ns,0.025055
+hau_top_metal,synth_cells,29158
 hau_top_metal,timed_endpoints,37799
-hau_top_metal,wire_length_um,621153
+hau_top_metal,wire_length_um,621563
 hau_top_narrow,bench_candidates_per_1000_cycles,1994
 hau_top_narrow,bench_cycles,2827
 hau_top_narrow,bench_eight_shader_candidates_per_1000_cycles,1991

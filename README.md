@@ -8,48 +8,57 @@ opaque hit, any-hit shader launches coalesced by shader record, or drops. It is 
 (`hau_top`) with the intake, request merger, slice link, any-hit coalescer, result arbiter and
 AXI4-Lite registers.
 
-![hau_top_metal routed, release 1.4](doc/images/hau_top_metal_routed.png)
+![hau_top_metal routed, six busy bins](doc/images/hau_top_metal_routed.png)
 
-The routed metal-only change of release 1.4 (386.64 x 214.92 um), drawn by `flow/picture.py`: the
-four slices in the west, the row and column channels (hatched), the top's cells in the row channel
-and the east region beside the four bin register files, the clock trunk (red), the spare cell
-clusters (cyan) and the 89 spares that the late change uses (magenta), beside the bins'
-timers. [doc/images](doc/images) holds the base top, the narrow outline and the slice too.
+The routed metal-only change with the six-busy rule (386.64 x 214.92 um, commit bb17706), drawn by
+`flow/picture.py`: the four slices in the west, the row and column channels (hatched), the top's
+cells in the row channel and the east region beside the four bin register files, the clock trunk
+(red), the spare cell clusters (cyan) and the 103 spares that the late change uses (magenta), beside
+the bins' timers and in the cluster south of them. [doc/images](doc/images) holds the base top, the
+narrow outline and the slice too.
 
 ## Status
 
-**Release 1.4 is commit 5d34df7. The slice is signed off; the three top levels are open only on
-listed items.** It keeps the layouts of release 1.3 for the slice, the base top and the
-narrow outline, and changes the metal-only level `hau_top_metal`: besides the idle timeout, the
-any-hit bins close the oldest open bin when all eight are open and busy, which brings the
-eight-shader run from 1,821 to 1,991 candidates per 1,000 cycles. `scan_en` is now timed in the
-shift mode, and the coalescer's overrun and same-row assertions are back. In a fresh clone, `make
-signoff SIGNOFF_FLAGS=--record` started at 01:19 UTC on 2026-12-27 and gave SIGNOFF PASS at
-`hau_slice` (27 checks), and SIGNOFF OPEN at `hau_top` (28 passed), `hau_top_narrow` (29 passed)
-and `hau_top_metal` (28 passed), open only on the pending items below: the slice's retirement rate
-at every top level, and the held masks at `hau_top_metal`. `hau_top_metal` reads +26.6 ps of setup
-at SS and +7.6 ps of hold at FF. The proofs (top and metal 2,524 of 2,524, narrow EQUIVALENT), the
-pin comparison and the own checks passed in the same run. The [release
-record](runs/2026-12-26-release-1.4.rst) gives the eight-shader analysis, the attempts, the change's
-mapping, its timing and masks, and the first release run of 6115043, which failed the slew check
-at `hau_top_metal`. The [history](doc/history.rst) keeps the earlier releases (1.3 at bd13743, 1.2
-at 8a78627, 1.1, 1.0.1, 1.0).
+**Release 1.4 is commit 5d34df7. Since then `hau_top_metal` has a new busy rule, judged by a whole
+sign-off in the working checkout (SIGNOFF OPEN, on listed items only); no release run has been made
+of it yet.** The locked eight-shader run now gives the lowest of twenty windows of 2,000 cycles,
+where release 1.4's rule (close the oldest bin when all eight are open and busy) gave 1,918 at seed
+1 and 1,855 to 1,944 over seeds 1 to 40. The metal-only level now closes the oldest open bin once at
+least six bins are open and busy and none is closed or launching, so one or two bins stay free for
+the shader of a closing bin: 1,985 at seed 1 and 1,978 to 1,990 over seeds 1 to 40 (1,982 to 1,989
+at the other levels). `hau_top_metal` was built again by its ECO (103 spares, 562 pins) and `signoff
+run signoff/hau_top_metal.toml --record` at bb17706 gave SIGNOFF OPEN (29 passed), open only on the
+held masks (12 nets) and the slice's retirement rate, with +25.1 ps of setup at SS and +7.6 ps of
+hold at FF; the metal proof (2,524 of 2,524), the pin comparison and the own checks passed on it,
+with +2.6 ps of flat setup at SS. The own IR split could not judge `hau_top` and `hau_top_narrow` in
+that checkout, which holds no whole sign-off report of theirs. The slice, the base top and the
+narrow outline keep release 1.4's layouts: a whole `hau_slice` run in the same checkout gave SIGNOFF
+PASS (29 checks), and the bench runs of `hau_top` and `hau_top_narrow` pass with the new testbench.
+The [record of the six-busy rule](runs/2026-12-27-six-busy-bins.rst) gives the windows, the rules
+simulated, the directed cases, the ECO and these runs. The [release
+record](runs/2026-12-26-release-1.4.rst) gives release 1.4's run from a fresh clone (SIGNOFF PASS at
+`hau_slice`, OPEN at the three top levels on listed items only). Release 1.4's patches and change
+script run at 5d34df7. The [history](doc/history.rst) keeps the earlier releases (1.3 at bd13743,
+1.2 at 8a78627, 1.1, 1.0.1, 1.0).
 
 Open:
+- No run from a fresh clone has signed off the six-busy rule yet: `hau_top_metal` and `hau_slice`
+  were run whole in the working checkout, `hau_top` and `hau_top_narrow` only through their bench
+  (their layouts are release 1.4's), so the own IR split had no report of theirs to judge there.
 - One slice retires fewer than one candidate a cycle: a ray's result takes a retirement cycle of
   its own, so the burst gives 957 candidates per 1,000 cycles against the locked 990. A second
   lane for the results reached 1,000 but grew the slice past its outline (14,809 against 14,500
   um2) and left the locked merger run without a reuse of its tag, so it is not in the design.
-- Masks from V4 up are not held at `hau_top_metal`: 11 nets change there. Nine are release 1.3's
+- Masks from V4 up are not held at `hau_top_metal`: 12 nets change there. Nine are release 1.3's
   (dead ends above M4 of cut branches, and two nets that gain a pin and are routed again on M2 to
-  M4), one is the close net that the busy bins take over, and on `clk_gates_buffer_out` the
-  router moved a via by 48 nm while it fitted the new wires.
+  M4), one is the close net that the busy bins take over, and two the router moved while it fitted
+  the new wires: a via of `clk_gates_buffer_out` by 48 nm, and `net4542` by a short M5 jog.
 - The slice's hold buffers are 2,361, above the bar of 2,200; the count moves by hundreds with any
   change of placement (2,821 in a trial without spare flops).
 - The top's spares are 1.24% of its standard-cell area, above the aim of 1%, for the eight
   clusters beside the bins' timers.
-- Timing through the spares is thin: +3.5 ps of setup at SS in the flat check of
-  `hau_top_metal` (+26.6 ps at sign-off).
+- Timing through the spares is thin: +2.6 ps of setup at SS in the flat check of
+  `hau_top_metal` (+25.1 ps at sign-off), on bin 7's timer expiry.
 - The top's sign-off times `scan_en` to the top's own scan flops and gates only, because the
   slice's timing view is written from the functional constraints; the flat check times it into
   the slices (1,903.8 ps after the pin at worst, at SS).
@@ -65,13 +74,14 @@ Open:
 
 ## Targets
 
-From the release run of 5d34df7 (sign-off reports) and the own checks on its layouts. "narrow" and
-"metal" give those levels where they differ from the base top.
+From the release run of 5d34df7 (sign-off reports) and the own checks on its layouts, except
+`hau_top_metal` ("metal"), whose figures come from its sign-off run and own checks at bb17706.
+"narrow" and "metal" give those levels where they differ from the base top.
 
 | target | limit | slice | top | check |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal +26.6), hold +7.6 ps (FF) | sign-off |
-| core clock, flat | 800 MHz at SS | - | setup +40.0 (narrow +40.9, metal +3.5), hold +24.8 ps (SS), +6.7 ps (FF) | `make check-flat` |
+| core clock | 800 MHz at SS | setup +38.8, hold +6.2 ps (FF) | setup +55.7 (narrow +57.7, metal +25.1), hold +7.6 ps (FF) | sign-off |
+| core clock, flat | 800 MHz at SS | - | setup +40.0 (narrow +40.9, metal +2.6), hold +24.8 ps (SS), +6.7 ps (FF) | `make check-flat` |
 | scan_en, shift mode | 10 ns shift cycle | setup +2,182.6, hold +6.2 ps | flat: +3,941.7 ps setup, +86.1 ps hold; 1,903.8 ps after the pin at worst (SS) | sign-off, `make check-flat` |
 | clock insertion | 595 ps core, 715 ps AXI | - | 479.8 ps, 457.4 ps | `make check-flat` |
 | skew | 100 ps (plan: 60) | - | 42.1 ps SS, 41.0 ps FF; port skew 20.1 ps | `make check-flat`, sign-off |
@@ -80,17 +90,17 @@ From the release run of 5d34df7 (sign-off reports) and the own checks on its lay
 | static IR drop | 1% slice, 2% top, 3% a rail | 0.31% | 0.76%; 1.07% with the slice | sign-off, `make check-ir-split` |
 | scan, reset | chains shift; no unknown output | six chains; none | 28 chains; none (RTL and netlists) | `make check-scan`, `make check-reset` |
 | coverage, mutants | 90%; 85% and 70% | 99.3%, 96.7%; 30/30, 20/20 | 99.3%, 98.7%; 29/30, 19/20 | sign-off |
-| spare cells | about 0.5 to 1% of cells, reach 30 and 36 um | 24 clusters, 0.55%, 26.1 um | 49 clusters, 1.24%, 32.8 um; metal uses 89 | `make spare-cells` |
-| metal-only change | metal layers only, targets kept | - | 89 spares, 516 pins; masks from V4 up open (11 nets) | sign-off, `make check-pins` |
+| spare cells | about 0.5 to 1% of cells, reach 30 and 36 um | 24 clusters, 0.55%, 26.1 um | 49 clusters, 1.24%, 32.8 um; metal uses 103 | `make spare-cells` |
+| metal-only change | metal layers only, targets kept | - | 103 spares, 562 pins; masks from V4 up open (12 nets) | sign-off, `make check-pins` |
 | equivalence | every point | EQUIVALENT | 2,524 of 2,524; narrow equal; metal 2,524 of 2,524 | `make equivalence-top`, `-narrow`, `-metal` |
 | hold buffers (plan) | slice 2,200, top 2,000 | 2,361 | 1,966 | `make hold-buffers` |
-| power (goal) | slice 26.0 mW, unit 130.0 mW | 22.73 mW | 117.41 mW (narrow 117.40, metal 117.37) | sign-off |
+| power (goal) | slice 26.0 mW, unit 130.0 mW | 22.73 mW | 117.41 mW (narrow 117.40, metal 117.39) | sign-off |
 | cell area (goal) | top 5,850 um2 | 6,700.0 um2 | 5,604.9 um2 | sign-off |
 | die area (goal) | 14,500; 92,400; 83,100 um2 | 14,477.8 um2 | 92,381.2; narrow and metal 83,096.7 um2 | sign-off |
 | throughput, workload (goal) | 1,950 candidates per 1,000 cycles | - | 1,994 | bench |
-| throughput, eight shaders (goal) | 1,950 candidates per 1,000 cycles | - | 1,991 at every level (metal: 1,955 to 1,991 over seeds 1 to 10) | bench |
+| throughput, eight shaders (goal) | 1,950 candidates per 1,000 cycles | - | lowest of twenty windows: 1,986 (metal 1,985; seeds 1 to 40: 1,982 to 1,989, metal 1,978 to 1,990) | bench |
 | one slice (goal) | 990 candidates per 1,000 cycles | 957 (missed) | 957 (missed) | bench |
-| cell count | about 115,000 (150,210 at 24 rays) | 29,727 | 29,063 in the top's logic (metal 29,150) | sign-off |
+| cell count | about 115,000 (150,210 at 24 rays) | 29,727 | 29,063 in the top's logic (metal 29,158) | sign-off |
 
 ## Building
 
