@@ -188,3 +188,5 @@ patched synthesis, ECO and final steps, 1 min 54 s).
   it on the same two layouts.
 - ``make spare-cells``: ``hau_top_metal`` uses 103 spares in 12 clusters (190 inputs retied), with
   37 of 49 clusters still full; the other levels are unchanged.
+- Local CI (``.ci/run`` in a fresh clone of 843345f, with an empty environment and HOME) passed
+  in 1,486 s.
