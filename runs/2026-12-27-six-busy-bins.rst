@@ -14,13 +14,13 @@ The twenty windows
 Lowest window of ``+test=eight_shaders`` in candidates per 1,000 cycles, from the simulator, one
 run per seed (``poppy sim``, the locked testbench with the metal level's testbench patch):
 
-=============================================================  ==============  ================
-RTL                                                            Seed 1          Seeds 1 to 40
-=============================================================  ==============  ================
+==============================================================  ==============  ================
+RTL                                                             Seed 1          Seeds 1 to 40
+==============================================================  ==============  ================
 ``hau_top``, ``hau_top_narrow`` (timeout from the first entry)  1,986           1,982 to 1,989
-``hau_top_metal`` of release 1.4 (all eight open and busy)     1,918           1,855 to 1,944
-``hau_top_metal`` now (six open and busy)                      1,985           1,978 to 1,990
-=============================================================  ==============  ================
+``hau_top_metal`` of release 1.4 (all eight open and busy)      1,918           1,855 to 1,944
+``hau_top_metal`` now (six open and busy)                       1,985           1,978 to 1,990
+==============================================================  ==============  ================
 
 A probe bound into the coalescer counted, over the 40,000 measured cycles of seed 1, the cycles in
 which a slice buffer's head waited with no open bin of its shader and no bin free, and the mean
